@@ -204,6 +204,76 @@ proc trim_delay_chains {} {
   }
 }
 
+# Measure the mean offset of clock pins from the registers' mean arrival, at the slow and fast corners
+proc mean_offsets {pins} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival $pin $corner] - $mean}]
+    }
+    lappend offsets [expr {$sum / [llength $pins]}]
+  }
+  return $offsets
+}
+
+# Add a clock buffer ahead of some loads of a net, and keep it if it brings pins nearer the mean
+# The buffer is kept when the larger of the pins' mean offsets at the two corners shrinks, and the kept buffer
+# is returned.
+proc try_delay {net loads pins name} {
+  set before [tcl::mathfunc::max {*}[lmap offset [mean_offsets $pins] {expr {abs($offset)}}]]
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+    -buffer_name $name -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]]
+  set after [tcl::mathfunc::max {*}[lmap offset [mean_offsets $pins] {expr {abs($offset)}}]]
+  if {$after < $before} {
+    puts [format "clocks: %s kept, port registers %.1f ps from the mean, from %.1f" [$inst getName] $after $before]
+    return $inst
+  }
+  remove_clock_buffer $inst
+  return ""
+}
+
+# Centre the port registers on the mean
+# The port registers hang on their own branch below the root gate, and came out 15 to 25 ps after the mean
+# where their leaf buffers are far from the branch's root. The gated branches are delayed by a buffer while that
+# brings the port registers nearer the mean on average, and then each leaf of port registers that is still
+# early gets a buffer ahead of them.
+proc centre_port_registers {root} {
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    dict lappend groups [[sta::sta_to_db_pin $pin] getNet] $pin
+  }
+  set pins [concat {*}[dict values $groups]]
+
+  # Delay the gated branches
+  set port_iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  set gated {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal] || [lsearch -exact $port_iterms $iterm] >= 0} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set below [tree_nets [[$inst findITerm Y] getNet]]
+      if {[llength [lmap net $below {expr {[dict exists $groups $net] ? $net : [continue]}}]]} continue
+    }
+    lappend gated $iterm
+  }
+  while {[set buffer [try_delay $root $gated $pins clkbuf_gated]] ne ""} {
+    set gated [list [$buffer findITerm A]]
+  }
+
+  # Delay the early leaves
+  dict for {net leaf_pins} $groups {
+    lassign [mean_offsets $leaf_pins] slow fast
+    if {$slow >= 0 || $fast >= 0} continue
+    set loads [lmap pin $leaf_pins {sta::sta_to_db_pin $pin}]
+    set name clkbuf_port_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    try_delay $net $loads $leaf_pins $name
+  }
+}
+
 # Report the port registers' arrivals against the mean, and the clock slew
 # Each port register must lie within 30 ps of the mean at every corner. The report stops the flow when none is
 # found, because a port budget then has no register to count from.

@@ -52,6 +52,8 @@ hang_banks $banks $bank_root BUFx12_ASAP7_75t_L
 # mean, and OpenSTA cannot replace such a delay later in the session.
 set_propagated_clock [all_clocks]
 trim_delay_chains
+set root_gate [$block findInst u_clocking/u_root_gate/u_icg]
+centre_port_registers [[$root_gate findITerm GCLK] getNet]
 
 # Time the built tree
 set ::clock_tree_built 1

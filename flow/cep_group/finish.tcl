@@ -9,14 +9,14 @@ set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
 # Fill every row
-# Only filler cells are used, because decap cells placed after routing can break the spacing to wires that are
-# already drawn.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Only the platform's filler cells are used, of each threshold voltage so that every gap matches its neighbours'
+# implant. Decap cells placed after routing can break the spacing to wires that are already drawn.
+report_cell_mix
+set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
-report_cell_mix
 
 # Write the database, DEF and netlist
 write_db $final_dir/final.odb

@@ -24,20 +24,22 @@ report_port_registers grt_routed
 report_stage_timing grt_routed
 
 # Repair slew and setup on global-route parasitics
+# Nets to the banks' pins run 40 um up the channels, where there are no rows, and their repeaters can land
+# there. Legalization may move a cell up to 50 um vertically, which reaches the rows below the bank row.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_setup.rpt
+detailed_placement -max_displacement {60 50}
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
-# Repair hold on the rerouted nets
-# Hold is repaired in a round of its own, once the setup repairs are legalized and rerouted. Repaired in the
-# same round, 141 endpoints were left up to 14 ps short.
+# Repair setup and hold on the rerouted nets
+# A second round follows the legalized and rerouted repairs. Without it, repeaters that legalization had moved
+# left the read-back paths 15 ps short of setup, and hold repairs made in the first round were undone.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_hold.rpt
+repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100
+detailed_placement -max_displacement {60 50}
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
 global_connect
 check_placement -verbose
 check_supplies

@@ -10,8 +10,9 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/route_maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # Check the result
 set violations [drt::detailed_route_num_drvs]
