@@ -8,7 +8,7 @@ include flow/Makefile
 .PHONY: ci model-test vectors unit bench early lint-cases
 
 # Continuous integration: the test command of the README
-ci: model-test unit bench cep_group-check checks-group early
+ci: model-test unit bench cep_group-check checks-group-placed early
 
 # Check the reference model and the committed vectors
 model-test:
@@ -40,14 +40,27 @@ GROUP_DB ?= $(firstword $(wildcard $(BUILD)/cep_group/final/final.odb) $(BUILD)/
 TOP_DB ?= $(firstword $(wildcard $(BUILD)/yola_cep/final/final.odb) $(BUILD)/yola_cep/place.odb)
 CHECKS = $(BUILD)/checks
 
-.PHONY: checks checks-group checks-top script-tests
+# The clock tree check reads the final database with its extracted parasitics, or before that the global route,
+# which it times on global-route estimates
+GROUP_TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/cep_group/,final/final.odb grt.odb cts.odb)) \
+	$(BUILD)/cep_group/final/final.odb)
+TOP_TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/yola_cep/,final/final.odb grt.odb cts.odb)) \
+	$(BUILD)/yola_cep/final/final.odb)
+tree_spef = $(if $(filter %/final/final.odb,$(1)),$(foreach corner,slow fast,--spef $(corner)=$(dir $(1))$(2)_$(corner).spef))
+
+.PHONY: checks checks-group checks-group-placed checks-top script-tests
 
 checks: checks-group checks-top
 
-checks-group:
+# The checks that a placed partition can take, which CI runs
+checks-group-placed:
 	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
 	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
 	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
+
+checks-group: checks-group-placed
+	$(PYTHON) scripts/check_clock_tree.py --top cep_group --db $(GROUP_TREE_DB) \
+		$(call tree_spef,$(GROUP_TREE_DB),cep_group) --work $(CHECKS)
 
 checks-top:
 	$(PYTHON) scripts/check_scan.py --top yola_cep --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
@@ -57,6 +70,8 @@ checks-top:
 	$(PYTHON) scripts/check_power.py --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
 	$(PYTHON) scripts/check_power_density.py --top-db $(TOP_DB) --group-db $(GROUP_DB) --power $(CHECKS)/power --work $(CHECKS)
 	$(PYTHON) scripts/check_flat_timing.py --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
+	$(PYTHON) scripts/check_clock_tree.py --top yola_cep --db $(TOP_TREE_DB) $(call tree_spef,$(TOP_TREE_DB),yola_cep) \
+		--view slow=$(GROUP_VIEWS)/cep_group_slow.lib --view fast=$(GROUP_VIEWS)/cep_group_fast.lib --work $(CHECKS)
 
 # Show that each of those checks fails on a bad input
 script-tests:

@@ -58,6 +58,23 @@ expect_fail flat_timing "no clock tree" \
 expect_fail missing_input "is missing or empty" \
   python3 "$scripts/check_cells.py" --top cep_group --netlist "$work/no_such_netlist.v" --work "$work"
 
+# Slow one leaf of the partition's port registers with a hold buffer, in a copy of the globally routed database
+echo "run.sh: writing a copy of the partition's global route with a slow clock leaf"
+rm -f "$work/clock_leaf.odb"
+cat >"$work/clock_leaf.tcl" <<'EOF_TCL'
+read_db $::env(TREE_DB)
+set block [ord::get_db_block]
+set flop [$block findInst {bc_valid_q$_DFF_P_}]
+set leaf [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+$leaf swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+puts "clock_leaf: [$leaf getName] is now a hold buffer"
+write_db $::env(SLOW_DB)
+EOF_TCL
+TREE_DB="$root/build/cep_group/grt.odb" SLOW_DB="$work/clock_leaf.odb" \
+  openroad -exit -no_splash -threads 2 "$work/clock_leaf.tcl" >"$work/clock_leaf.log" 2>&1
+expect_fail clock_tree "port registers lie over 30 ps from the mean" \
+  python3 "$scripts/check_clock_tree.py" --top cep_group --db "$work/clock_leaf.odb" --work "$work"
+
 if [ "$failures" -ne 0 ]; then
   echo "run.sh: FAIL $failures checks did not fail as expected"
   exit 1
