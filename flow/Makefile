@@ -84,8 +84,11 @@ $(BUILD)/cep_group/cts.odb: $(BUILD)/cep_group/place.odb $(PROJECT_ROOT)/flow/ce
 $(BUILD)/cep_group/grt.odb: $(BUILD)/cep_group/cts.odb $(PROJECT_ROOT)/flow/cep_group/grt.tcl
 	$(call stage,cep_group,grt)
 
+# The router stops after ROUTE_ITERATIONS passes, with any violations left for sign-off to list.
+ROUTE_ITERATIONS ?= 64
+
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(PROJECT_ROOT)/flow/cep_group/route.tcl
-	$(call stage,cep_group,route)
+	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Fill, the final database and the GDS
 $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/route.odb \
@@ -105,8 +108,9 @@ cep_group-report: $(GROUP_VIEW_FILES)
 	$(call stage_file,cep_group,cep_group/report.tcl,report_shift) FINAL_DIR=$(GROUP_FINAL) SIGNOFF_MODE=shift
 
 # Sign-off of the partition
-cep_group-signoff: $(GROUP_FINAL)/final.gds
-	cd $(PROJECT_ROOT) && signoff run signoff/cep_group.toml --out build/route/signoff -j 4
+# The run goes to build/signoff/cep_group, where the top's check of its levels finds it.
+cep_group-signoff: $(GROUP_FINAL)/final.gds $(GROUP_VIEW_FILES)
+	cd $(PROJECT_ROOT) && signoff run signoff/cep_group.toml -j $(SIGNOFF_THREADS)
 
 # Top level
 TOP_RESULTS = $(BUILD)/yola_cep/orfs/results/asap7/yola_cep/base
@@ -192,3 +196,34 @@ yola_cep-clean:
 # Bump feed points for the IR analysis
 yola_cep-bumps: $(BUILD)/yola_cep/pdn.odb $(PROJECT_ROOT)/flow/yola_cep/bumps.tcl
 	$(call stage,yola_cep,bumps) BUMPS_FILE=$(PROJECT_ROOT)/flow/yola_cep/bumps.toml
+
+# Clock tree, routing and finishing
+TOP_FINAL = $(BUILD)/yola_cep/final
+TOP_CLOCKS = $(PROJECT_ROOT)/flow/yola_cep/clocks.tcl $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib
+
+.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-final yola_cep-report
+
+yola_cep-cts: $(BUILD)/yola_cep/cts.odb
+yola_cep-grt: $(BUILD)/yola_cep/grt.odb
+yola_cep-route: $(BUILD)/yola_cep/route.odb
+yola_cep-final: $(TOP_FINAL)/final.gds
+
+$(BUILD)/yola_cep/cts.odb: $(BUILD)/yola_cep/place.odb $(PROJECT_ROOT)/flow/yola_cep/cts.tcl $(TOP_CLOCKS)
+	$(call stage,yola_cep,cts)
+
+$(BUILD)/yola_cep/grt.odb: $(BUILD)/yola_cep/cts.odb $(PROJECT_ROOT)/flow/yola_cep/grt.tcl
+	$(call stage,yola_cep,grt)
+
+$(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(PROJECT_ROOT)/flow/yola_cep/route.tcl
+	$(call stage,yola_cep,route)
+
+# Fill, the final database and the GDS with the routed partition's layout
+# The partition's GDS is never made from here, and the stage stops when it is missing.
+$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/route.odb \
+		$(PROJECT_ROOT)/flow/yola_cep/finish.tcl $(wildcard $(GROUP_FINAL)/final.gds)
+	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
+
+# Timing of the final database in each mode, on its extracted parasitics
+yola_cep-report: $(TOP_FINAL)/final.odb $(TOP_CLOCKS) $(PROJECT_ROOT)/flow/yola_cep/report.tcl
+	$(call stage_file,yola_cep,yola_cep/report.tcl,report_func) FINAL_DIR=$(TOP_FINAL) SIGNOFF_MODE=func
+	$(call stage_file,yola_cep,yola_cep/report.tcl,report_shift) FINAL_DIR=$(TOP_FINAL) SIGNOFF_MODE=shift

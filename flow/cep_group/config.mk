@@ -38,7 +38,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
+# The matcher array holds two thirds of the cells, most of them small gates with dense pins, and its fence is
+# sized for a density of 0.5. At 0.62 it held 600 pins in some 5 x 5 um tiles, and detailed routing did not
+# converge there.
 export PLACE_DENSITY = 0.62
+export MATCH_DENSITY = 0.5
 
 # Scan
 export SCAN_CHAINS = 8

@@ -60,7 +60,9 @@ puts [format "floorplan: cells %.1f um2 as scan flops, macros %.1f um2" $cell_ar
 
 # Build the floorplan for one core side
 # The banks form one row along the north edge in facing pairs, so the pins of each pair (on the west edge of an
-# unflipped bank) face a shared channel. The halo removes the rows in each channel and above and below the row.
+# unflipped bank) face a shared channel. Every bank is also mirrored top to bottom, which brings its clock pin
+# from the north corner to the south one, next to the rows. The halo removes the rows in each channel and above
+# and below the row.
 set margin 1.08
 set channel 5.4
 set halo_x [expr {$channel / 2}]
@@ -79,16 +81,16 @@ proc build_floor {side} {
   source $::env(MAKE_TRACKS)
 
   # Place the banks on the site grid, with their pins on the M4 tracks
-  # The banks' y is a multiple of 2.16 um, the smallest step that is a whole number of rows (0.27 um) and of M4
-  # tracks (0.048 um), so every pin sits on a track.
+  # The banks' y is half an M4 track (0.024 um) below a multiple of 2.16 um, the smallest step that is a whole
+  # number of rows (0.27 um) and of M4 tracks (0.048 um). The mirrored pins then sit on the tracks.
   set pair_width [expr {2 * $bank_width + $channel}]
   set row_width [expr {4 * $pair_width}]
   set x [expr {$margin + ($side - $row_width) / 2}]
-  set y [expr {floor(($margin + $side - $bank_height) / 2.16) * 2.16}]
+  set y [expr {floor(($margin + $side - $bank_height) / 2.16) * 2.16 - 0.024}]
   foreach inst $banks index {0 1 2 3 4 5 6 7} {
     set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
     $inst setPlacementStatus PLACED
-    $inst setOrient [expr {$index % 2 ? "R0" : "MY"}]
+    $inst setOrient [expr {$index % 2 ? "MX" : "R180"}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     set x [expr {$x + $bank_width + ($index % 2 ? 0 : $channel)}]
@@ -196,7 +198,7 @@ foreach inst [$block getInsts] {
     set match_area [expr {$match_area + [scan_area [$inst getMaster]] / double($dbu) / $dbu}]
   }
 }
-set region_area [expr {$match_area / $::env(PLACE_DENSITY)}]
+set region_area [expr {$match_area / $::env(MATCH_DENSITY)}]
 set region_height [expr {min(sqrt($region_area), $bank_bottom - $halo_y - $margin)}]
 set region_height [expr {floor($region_height / $row_height) * $row_height}]
 set region_width [expr {ceil($region_area / $region_height / $site_width) * $site_width}]

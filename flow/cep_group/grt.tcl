@@ -12,9 +12,25 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build_dir/reports
 
+# Take the tree's non-default rules off
+# The tree builder gives its root nets double spacing, and incremental routing during repair then stopped on
+# such a net with a heap underflow (GRT-0183).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route globally
 # The platform's script keeps signals on M2 to M6 and clocks on M4 to M6, with a quarter of each layer reserved.
+# More of M2 and M3 is then reserved, because with a quarter those two layers carried half their capacity and
+# detailed routing met over 20,000 violations on them after its first pass, while M5 and M6 stayed four-fifths
+# empty.
 source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M6 0.15
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
 
