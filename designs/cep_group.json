@@ -17,7 +17,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/yola_cep_model.py",
-  "macros": ["fakeram7_256x32"],
+  "macros": ["fakeram7_256x32", "fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/cep_group/config.mk", "sdc": ["constraints/cep_group.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -58,6 +58,10 @@ cep_group-timing: $(BUILD)/cep_group/place.odb
 cep_group-image: $(BUILD)/cep_group/place.odb
 	$(call stage_file,cep_group,common/image.tcl,image) STAGE=place QT_QPA_PLATFORM=offscreen
 
+cep_group-final-image: $(BUILD)/cep_group/final/final.odb
+	$(call stage_file,cep_group,common/image.tcl,image_final) STAGE=final/final IMAGE_RESOLUTION=0.14 \
+		QT_QPA_PLATFORM=offscreen
+
 cep_group-check: $(BUILD)/cep_group/place.odb
 	CHECK_DESIGN=cep_group CHECK_DB=$< openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
@@ -201,7 +205,7 @@ yola_cep-bumps: $(BUILD)/yola_cep/pdn.odb $(PROJECT_ROOT)/flow/yola_cep/bumps.tc
 TOP_FINAL = $(BUILD)/yola_cep/final
 TOP_CLOCKS = $(PROJECT_ROOT)/flow/yola_cep/clocks.tcl $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib
 
-.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-final yola_cep-report
+.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-final yola_cep-image yola_cep-report
 
 yola_cep-cts: $(BUILD)/yola_cep/cts.odb
 yola_cep-grt: $(BUILD)/yola_cep/grt.odb
@@ -222,6 +226,10 @@ $(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(PROJECT_ROOT)/flow/yola
 $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/route.odb \
 		$(PROJECT_ROOT)/flow/yola_cep/finish.tcl $(wildcard $(GROUP_FINAL)/final.gds)
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
+
+# Layout picture of the routed top
+yola_cep-image: $(BUILD)/yola_cep/route.odb
+	$(call stage_file,yola_cep,common/image.tcl,image) STAGE=route QT_QPA_PLATFORM=offscreen
 
 # Timing of the final database in each mode, on its extracted parasitics
 yola_cep-report: $(TOP_FINAL)/final.odb $(TOP_CLOCKS) $(PROJECT_ROOT)/flow/yola_cep/report.tcl

@@ -18,6 +18,15 @@ sdc = ["constraints/cep_group.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# the top's memories, which the bench around the partition needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
