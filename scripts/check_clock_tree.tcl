@@ -140,6 +140,8 @@ proc data_source {net} {
 }
 
 # List the port registers with their ports
+# Scan ports are left out. Their registers are the chains' ends, placed wherever the chain ends, and they are
+# timed in shift mode against budgets ten times as wide.
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
@@ -148,6 +150,7 @@ set ports [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  if {[string match scan_* [$bterm getName]]} continue
   switch [$bterm getIoType] {
     INPUT {
       foreach inst [data_loads $net] {
