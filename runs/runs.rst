@@ -84,3 +84,36 @@ names its record.
      - not run
      - 27,447 cells
      - cep_group_clock_tree_and_global_route
+   * - cep_group-route-density
+     - cep_group
+     - 20cef76
+     - detailed route, stopped in pass 1
+     - +34.2 (tree)
+     - 
+     - 
+     - 0
+     - 21,166 after pass 0
+     - 
+     - cep_group_route_density
+   * - cep_group-grt-2
+     - cep_group
+     - c38c990
+     - clock tree and global route
+     - +2.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     - not run
+     - 28,621 cells
+     - cep_group_banks_and_global_route
+   * - cep_group-signoff-1
+     - cep_group
+     - 47d68e3
+     - GDS, views, full sign-off
+     - -54.6
+     - -150.5
+     - -6.3 (SS)
+     - 0
+     - 0 (deck passed)
+     - 28,621 cells
+     - cep_group_route_and_signoff

@@ -1,0 +1,26 @@
+name,figure,value
+cep_group,bench_cycles_per_packet,4
+cep_group,bench_eighth_end_ns,9894.6
+cep_group,bench_eighth_start_ns,6694.6
+cep_group,bench_idle_end_ns,14090.6
+cep_group,bench_idle_start_ns,12090.6
+cep_group,bench_latency_end_ns,7287.6
+cep_group,bench_latency_start_ns,5014.6
+cep_group,bench_report_latency_cycles,17
+cep_group,bench_same_flow_cycles_per_packet,4
+cep_group,bench_same_flow_end_ns,16814.6
+cep_group,bench_same_flow_start_ns,14814.6
+cep_group,bench_workload_end_ns,14824.6
+cep_group,bench_workload_start_ns,10824.6
+cep_group,cell_area_um2,3801.34
+cep_group,core_area_um2,11839.6
+cep_group,die_area_um2,12314.3
+cep_group,excepted_endpoints,0
+cep_group,exceptions,2
+cep_group,hold_slack_ns,-0.006301
+cep_group,period_ns,1
+cep_group,power_mw,11.0421
+cep_group,setup_slack_ns,-0.054631
+cep_group,synth_cells,26141
+cep_group,timed_endpoints,12184
+cep_group,wire_length_um,309224
