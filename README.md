@@ -12,17 +12,22 @@ with 42 SRAMs.
 
 ![placed top level](doc/images/yola_cep_placed.png)
 
+![routed partition](doc/images/cep_group_routed.png)
+
 The documents are the interface (`doc/interface.rst`), the specification with
 its floorplan, clocking and derived budgets (`doc/plan.rst`) and the review
 table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is at full size: four `cep_group` partitions of about 25,000
+The design is at full size: four `cep_group` partitions of about 28,600
 cells and eight state banks each, a top of about 13,700 cells of its own, and
-42 SRAMs. Figures below come from commit a6a8990 unless the row says
-otherwise. **It is not signed off**: `signoff` has been run only in part
-(lock, design, bench, coverage, mutants, and `--early` on both levels).
+42 SRAMs. **It is not signed off.** The partition has been routed clean and
+`signoff` has run on it in full, ending `SIGNOFF FAIL` with five failing
+checks, all listed in `signoff/pending` (run record "cep_group detailed
+route, finishing and first sign-off run", flow of commit c38c990, run at
+commit 47d68e3). The top has not been routed yet. Figures below come from
+commit a6a8990 unless the row names another run.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table,
@@ -33,22 +38,31 @@ Closed:
 - Constraints of both levels in the `func` and `shift` modes.
 - Both levels placed on the designed floorplan, with scan stitched, and
   setup met at SS with ideal clocks.
+- The partition through clock tree, global and detailed route, fill, GDS and
+  hand-off views (abstract, netlist, SDC, Liberty and SPEF at the slow, fast
+  and typical corners, each written in a session of its own). Its sign-off
+  passes DRC, LVS, routing, equivalence, the match to the RTL, crossings, the
+  grid, IR drop, power, coverage and mutants.
 
 Open:
-- Routing, GDS, hand-off views and a full `signoff` run at both levels. The
-  partition has a clock tree and a global route with no overflow, setup WNS
-  +24.7 ps at SS and hold +2.8 ps at FF (run record "cep_group clock tree and
-  global route", commit 4f1e9b1). Its detailed route had 23,120 violations
-  after the first pass and has not finished. The banks' clock pins see
-  102.8 ps of slew at SS, over the kit's 60 ps bar. The top has no clock
-  tree yet.
-- The project's own checks have run only on placed or synthesized netlists
-  (run record "Project checks on the placed databases"). Flat timing, skew
-  and insertion delay need the routed levels. The power figures have no
-  parasitics yet. The power-density map puts the hottest tiles in each
-  partition's match array, about 60 um west of the keep-out, so the floorplan
-  does not yet follow review finding B2.
-- Hold after routing and IR drop have not been analysed.
+- Partition sign-off misses (`signoff/pending`): setup -54.6 ps on the
+  configuration read-back path, hold -6.3 ps on scan-shift paths, clock slew
+  60.6 ps at TT on four pins (bar 60), signal slew over 0.32 ns on 354 pins
+  at SS, and gatesim, where the bench stops at its first edge on an assertion
+  of the top's delay line because the top's delayed core reset starts at a
+  random value. No repair has run on the routed partition yet.
+- The top's clock tree, routing, finishing and sign-off. Its stages
+  (`flow/yola_cep/cts.tcl` and on) are being brought up on views of the
+  placed partition.
+- The project's own checks on the final top (`make checks-top`): flat timing,
+  SRAM enables, power figures and the power-density map have run only on
+  placed or synthesized netlists (run record "Project checks on the placed
+  databases"). On the routed partition, scan shift, the four-state reset
+  check and the cell shares pass, and the clock-tree check finds one port
+  register (`cfg_wdata_q[11]`) 37.5 ps from the mean, over the plan's 30 ps.
+- Review finding B2: the hottest tiles lie in each partition's matcher
+  array, about 60 um west of the keep-out.
+- RTL freeze is not declared, and `make signoff` does not exist yet.
 
 ## Targets and results
 
@@ -57,17 +71,19 @@ Open:
 | throughput, new flows | at most 4.0 cycles per packet | 4.00 | bench run workload |
 | throughput, one flow | at most 4.0 cycles per packet | 4.00 | bench run same_flow |
 | report latency, queue empty | at most 20 cycles | 17 | bench run latency |
-| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,149 synthesized, 24,755 placed | runs: cep_group first synthesis, cep_group-place (f7fe079) |
+| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 28,621 routed | cep_group-signoff-1 (47d68e3) |
 | top cells of its own | about 16,000, at most 32,000 | 13,724 placed | yola_cep-place-2 |
 | setup at SS, placed, ideal clocks | WNS no worse than -50 ps | partition +108.9 ps, top +43.6 ps | cep_group-place (f7fe079), yola_cep-place-2 |
-| setup and hold at SS and FF | met after routing | partition after global route: setup +24.7 ps, hold +2.8 ps at FF; routed: not run | cep_group-grt (4f1e9b1) |
+| setup and hold at SS and FF | met after routing | partition routed: setup -54.6 ps at SS, hold -6.3 ps at SS and -3.2 ps at FF (listed misses); top: not routed | cep_group-signoff-1 (47d68e3) |
+| clock slew at TT | at most 60 ps | partition 60.6 ps at 4 flops (listed miss), 23.8 ps at the banks | cep_group-signoff-1 (47d68e3) |
+| port registers from the mean clock arrival | within 30 ps (plan) | partition 37.5 ps at `cfg_wdata_q[11]` at SS (sign-off's own bar of 50 ps met) | cep_group-signoff-1 (47d68e3) |
 | partition utilization | 54% | 53.3% placed | cep_group-place (f7fe079) |
-| SLVT share | at most 32% of cells | partition 23.5%, top 21.4%, placed | cep_group-place, yola_cep-place-2 |
+| SLVT share | at most 32% of cells | partition 20.4% routed, top 21.4% placed | cep_group-signoff-1, yola_cep-place-2 |
 | channels between partitions | at most 12 um | 10 um | yola_cep-place-2 |
 | keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after placement | floorplan check on yola_cep-place-2 |
-| flops behind clock gates | at least 90% | partition 99.4% (placed), top 99.3% (synthesized) | project checks on the placed databases |
+| flops behind clock gates | at least 90% | partition 99.4% (routed), top 99.3% (synthesized) | cep_group-signoff-1, project checks on the placed databases |
 | SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met on the placed partition and synthesized top, workload and eighth runs | project checks on the placed databases |
-| static IR drop at peak | partition 0.5%, top 1.9% | not run | |
+| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.14% VDD, 0.16% VSS, fed at its pins; top not run | cep_group-signoff-1 (47d68e3) |
 | idle power | at most 15% of full load | 6.6% (0.60 of 9.10 mW), estimate without parasitics | project checks on the placed databases |
 | one packet every 8 cycles, two groups off | at most 45% of full load | 38.5% (3.50 mW), estimate without parasitics | project checks on the placed databases |
 | coverage | 90% of lines and branches | 99.7% and 99.0% | signoff coverage (8e4bf31) |
@@ -97,6 +113,9 @@ targets:
 | `make cep_group-place` | the partition through placement (`build/cep_group/place.odb`) |
 | `make yola_cep-place` | the top through placement, on the partition's abstract |
 | `make cep_group-check` | the floorplan and scan targets on the placed partition |
+| `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route (`ROUTE_ITERATIONS` passes at most), fill and GDS, then its hand-off views |
+| `make cep_group-signoff` | `signoff` in full on the routed partition, into `build/signoff/cep_group` |
+| `make checks-group-placed` | the scan-shift, four-state reset and cell-share checks on the placed partition, as CI runs them |
 | `make checks` | the project's own checks on the newest database of each level |
 | `make script-tests` | shows each of those checks failing on a bad input (needs a placed top) |
 
@@ -106,5 +125,8 @@ OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
 SRAMs are the kit's `fakeram_256x128`, `fakeram_256x64` and `fakeram7_256x32`;
 the project simulates its own overwrite models of them (`sim/`), because the
 kit's models OR each write into the old word.
+
+What `signoff` finds failing and is not yet mended stands in `signoff/pending`,
+one row for each item with its figure and cause.
 
 Build output goes to `build/`, which you can make a link to a cache folder.
