@@ -72,8 +72,8 @@ cep_group-clean:
 GROUP_FINAL = $(BUILD)/cep_group/final
 GROUP_VIEW_FILES = $(GROUP_FINAL)/cep_group.lef $(foreach corner,slow fast typ,$(GROUP_FINAL)/cep_group_$(corner).lib)
 
-.PHONY: cep_group-cts cep_group-grt cep_group-route cep_group-final cep_group-views cep_group-report \
-	cep_group-signoff
+.PHONY: cep_group-cts cep_group-grt cep_group-route cep_group-eco cep_group-final cep_group-views cep_group-report \
+	cep_group-signoff cep_group-final-image
 
 cep_group-cts: $(BUILD)/cep_group/cts.odb
 cep_group-grt: $(BUILD)/cep_group/grt.odb
@@ -93,6 +93,13 @@ ROUTE_ITERATIONS ?= 64
 
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(PROJECT_ROOT)/flow/cep_group/route.tcl
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+# Repair on the extracted layout and route the repaired nets again
+# The finish stage does not read its database yet, because its detailed route does not converge.
+cep_group-eco: $(BUILD)/cep_group/eco.odb
+
+$(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(PROJECT_ROOT)/flow/cep_group/eco.tcl
+	$(call stage,cep_group,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Fill, the final database and the GDS
 $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/route.odb \

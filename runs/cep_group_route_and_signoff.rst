@@ -70,3 +70,18 @@ The project's own checks on the final database: scan shift through all 8 chains 
 the four-state reset check passed, SLVT was 20.4% and gated flops 99.4%, and the clock-tree
 check found ``cfg_wdata_q[11]`` 37.5 ps from the mean at SS, over the plan's 30 ps (sign-off's
 own port-skew bar of 50 ps passed, worst 39.0 ps).
+
+Repair on the routed layout
+---------------------------
+
+``flow/cep_group/eco.tcl`` (``make cep_group-eco``) extracts the routed layout, times it,
+repairs slew, setup and hold, and routes the changed nets again. On extracted parasitics the
+flow's own timing equalled sign-off's (setup -54.6 ps with -150.5 ps TNS at SS, hold -3.2 ps
+at FF and -6.3 ps at SS). The repairs then reached setup +12.3 ps by resizing three cells,
+mended 28 slew violations with 34 buffers, and hold +5.0 ps with 155 hold buffers, on
+estimated parasitics for the changed nets.
+
+Its detailed route does not converge. With every earlier cell locked during legalization, 386
+nets were to be routed again, and the router's first pass reached 581,481 violations at 30%,
+as it had with 1,496 nets and the cells free. The runs were stopped, and the finish stage
+still reads the unrepaired route.
