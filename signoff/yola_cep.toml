@@ -30,7 +30,7 @@ model = ["sim/fakeram7_256x32.v"]
 name = "cep_group"
 lef = "build/cep_group/final/cep_group.lef"
 gds = "build/cep_group/final/final.gds"
-lib = { slow = "build/cep_group/final/cep_group_slow.lib", fast = "build/cep_group/final/cep_group_fast.lib" }
+lib = { slow = "build/cep_group/final/cep_group_slow.lib", fast = "build/cep_group/final/cep_group_fast.lib", typ = "build/cep_group/final/cep_group_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
