@@ -1,0 +1,99 @@
+# yola_cep detailed route
+
+source $::env(FLOW_DIR)/common/setup.tcl
+
+read_db $build_dir/grt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+file mkdir $build_dir/reports
+if {![grt::have_routes]} {
+  error "route: $build_dir/grt.odb holds no global routes"
+}
+set block [ord::get_db_block]
+
+# Route in detail
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# Check the result
+if {![design_is_routed]} {
+  error "route: some nets are not routed"
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  error "route: $violations violations left, listed in $build_dir/reports/route_drc.rpt"
+}
+puts "route: every net routed, no violations left"
+set antennas [check_antennas]
+if {$antennas} {
+  error "route: $antennas nets break antenna rules"
+}
+
+# Check that no cell, wire or via below M8 lies over the keep-out
+# A via counts by its lower layer, and a shape that only touches the keep-out's edge is allowed.
+proc overlaps {box area} {
+  expr {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]}
+}
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "route: expected the keep-out as the only placement blockage, found [llength $blockages]"
+}
+set keepout [[lindex $blockages 0] getBBox]
+set top_level [[[[ord::get_db] getTech] findLayer M8] getRoutingLevel]
+set found 0
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout]} {
+    puts "route: [$inst getName] lies over the keep-out"
+    incr found
+  }
+}
+set shapes 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      incr shapes
+      if {[$layer getRoutingLevel] >= $top_level} continue
+      if {[overlaps $shape $keepout]} {
+        puts "route: [$net getName] has a shape on [$layer getName] over the keep-out"
+        incr found
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia] || [$layer getRoutingLevel] >= $top_level} continue
+      incr shapes
+      if {[overlaps $box $keepout]} {
+        puts "route: [$net getName] has a strap on [$layer getName] over the keep-out"
+        incr found
+      }
+    }
+  }
+}
+if {!$shapes} {
+  error "route: no wire shapes found"
+}
+if {$found} {
+  error "route: $found cells and shapes below M8 over the keep-out"
+}
+puts "route: no cell and none of $shapes shapes below M8 over the keep-out"
+
+save_stage route
