@@ -117,3 +117,14 @@ names its record.
      - 0 (deck passed)
      - 28,621 cells
      - cep_group_route_and_signoff
+   * - yola_cep-grt
+     - yola_cep
+     - 48716f1
+     - clock tree and global route, placed partition views
+     - +41.1 (clk)
+     - 
+     - +5.0 (FF)
+     - 0
+     - not run
+     - 16,848 own cells
+     - yola_cep_clock_tree_and_global_route

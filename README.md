@@ -26,7 +26,7 @@ cells and eight state banks each, a top of about 13,700 cells of its own, and
 `signoff` has run on it in full, ending `SIGNOFF FAIL` with five failing
 checks, all listed in `signoff/pending` (run record "cep_group detailed
 route, finishing and first sign-off run", flow of commit c38c990, run at
-commit 47d68e3). The top has not been routed yet. Figures below come from
+commit 47d68e3). The top has reached global route. Figures below come from
 commit a6a8990 unless the row names another run.
 
 Closed:
@@ -51,9 +51,12 @@ Open:
   at SS, and gatesim, where the bench stops at its first edge on an assertion
   of the top's delay line because the top's delayed core reset starts at a
   random value. No repair has run on the routed partition yet.
-- The top's clock tree, routing, finishing and sign-off. Its stages
-  (`flow/yola_cep/cts.tcl` and on) are being brought up on views of the
-  placed partition.
+- The top's detailed route, finishing and sign-off. Its clock tree and
+  global route have run on views of the placed partition, with no overflow,
+  setup +41.1 ps on `clk` at SS, hold +5.0 ps at FF and the partitions'
+  registers within 4 ps of the top's mean at SS (run record "yola_cep clock
+  tree and global route"). It has not yet been built on the routed
+  partition's views.
 - The project's own checks on the final top (`make checks-top`): flat timing,
   SRAM enables, power figures and the power-density map have run only on
   placed or synthesized netlists (run record "Project checks on the placed
