@@ -63,6 +63,9 @@ match to the RTL, crossings, the grid and IR drop (0.14% on VDD and 0.16% on VSS
      - 354 pins at SS, 80 at TT, worst 0.444 ns
      - nets in the matcher array that met 0.32 ns on global-route estimates
 
+The run was made with ``--record``, which wrote its main figures to ``runs/signoff.csv`` for
+the record check of later runs.
+
 Timing, slew and hold were last repaired on global-route parasitics, so no repair has run on
 the extracted layout yet. Power on the workload was 11.04 mW at TT.
 
