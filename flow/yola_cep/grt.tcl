@@ -99,8 +99,10 @@ report_clock_tree grt_routed $partitions $latencies
 report_stage_timing grt_routed
 
 # Repair slew and load on global-route parasitics
+# A fifth of each limit is kept in hand, because extraction put 22 pins over the slew limit, by up to 64 ps,
+# where the global-route estimate put 4.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_design.rpt
 
@@ -120,19 +122,20 @@ route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_c
 
 # Repair setup and hold again
 # A second round follows the legalized and rerouted repairs, as in the partition, where moved repeaters and
-# undone hold repairs otherwise left setup and hold short.
+# undone hold repairs otherwise left setup and hold short. Hold keeps 15 ps in hand, because extraction read
+# hold on the delay line's scan paths 12 ps worse than global routing did.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100
+repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100
 detailed_placement
 route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
 unset_dont_touch $scan_nets
 
 # Repair slew and load once more
-# Timing repair and legalization left a few nets over the slew limit, up to 365 ps against 320.
+# Timing repair and legalization left a few nets over the slew limit, up to 365 ps against 320 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_final.rpt
 global_connect
