@@ -251,10 +251,17 @@ module cep_delay_line (
     end
   end
 
+  // Arm the checks once the core reset has been seen low. A random power-up state can hold rst_n high for the
+  // first edges, before anything is reset.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // The line never overflows, and header beats never meet a released beat
-  assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && !release_beat && (occupancy_q == 4'(ENTRIES))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_beat && marker));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fix_valid && !entry_pending[second_pointer]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid && entry_pending[previous_pointer]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push_valid && !release_beat && (occupancy_q == 4'(ENTRIES))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(release_beat && marker));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(fix_valid && !entry_pending[second_pointer]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(lane_valid && entry_pending[previous_pointer]));
 
 endmodule

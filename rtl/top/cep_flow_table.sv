@@ -167,18 +167,25 @@ module cep_flow_table (
     read_history_q <= {read_history_q[0], lookup_valid};
   end
 
+  // Arm the checks once the core reset has been seen low. A random power-up state can hold rst_n high for the
+  // first edges, before anything is reset.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // A miss writes exactly two cycles after its read
-  assert property (@(posedge clk) disable iff (!rst_n) !write_valid_q || read_history_q[1]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !write_valid_q || read_history_q[1]);
 
   // The next read comes after the write of the lookup ahead of it, so no bypass is needed
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && (compare_valid_q || write_valid_q)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(lookup_valid && (compare_valid_q || write_valid_q)));
 
   // The key and set stay in place until the write has used them
-  assert property (@(posedge clk) disable iff (!rst_n) !(key_valid && (lookup_valid || compare_valid_q)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(key_valid && (lookup_valid || compare_valid_q)));
 
   // At most one half is enabled, and none in an idle cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !((macro_enable[3:0] != '0) && (macro_enable[7:4] != '0)));
-  assert property (@(posedge clk) disable iff (!rst_n) (macro_enable == '0) || init_write || lookup_valid || write_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && init_busy));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !((macro_enable[3:0] != '0) && (macro_enable[7:4] != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (macro_enable == '0) || init_write || lookup_valid || write_valid_q);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(lookup_valid && init_busy));
 
 endmodule
