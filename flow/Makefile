@@ -94,15 +94,17 @@ ROUTE_ITERATIONS ?= 64
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(PROJECT_ROOT)/flow/cep_group/route.tcl
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-# Repair on the extracted layout and route the repaired nets again
-# The finish stage does not read its database yet, because its detailed route does not converge.
+# Repair on the extracted layout and route again
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers.
+ECO_CLOCK_SLEW ?= 60
+
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 
 $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(PROJECT_ROOT)/flow/cep_group/eco.tcl
-	$(call stage,cep_group,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+	$(call stage,cep_group,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 # Fill, the final database and the GDS
-$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/route.odb \
+$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
 		$(PROJECT_ROOT)/flow/cep_group/finish.tcl
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 
@@ -134,9 +136,10 @@ NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 	yola_cep-clean
 
 # Partition views
-# The top is built against the partition's placed database once it exists, and until then against a stand-in
-# made from the partition's floorplan, or from its ports alone. The partition's databases are never made from
-# here: a newer one only marks the views stale.
+# The top is built on the routed partition's hand-off views, which make takes the partition through routing to
+# write. With GROUP_VIEW_SOURCE = placed it uses a model of the partition's placed database instead, or a stand-in
+# made from its floorplan or its ports alone, and the partition's databases are never made from here.
+GROUP_VIEW_SOURCE ?= routed
 GROUP_PLACED = $(wildcard $(BUILD)/cep_group/place.odb)
 GROUP_SOURCE = $(firstword $(GROUP_PLACED) $(wildcard $(BUILD)/cep_group/pdn.odb $(BUILD)/cep_group/floorplan.odb))
 GROUP_STALE = $(if $(GROUP_SOURCE),$(shell test $(GROUP_SOURCE) -nt $(GROUP_VIEWS)/cep_group.lef && echo yola_cep-views-stale))
@@ -159,6 +162,15 @@ $(GROUP_VIEWS)/cep_group_ports.v: $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJ
 		read_slang --top cep_group $(sort $^); blackbox cep_group; select =cep_group; \
 		write_verilog -noattr -blackboxes -selected $@"
 
+ifeq ($(GROUP_VIEW_SOURCE),routed)
+# Copy only the views whose content changed, so that a partition rerun that leaves them as they were rebuilds
+# nothing at the top.
+$(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib &: $(GROUP_VIEW_FILES)
+	mkdir -p $(GROUP_VIEWS)
+	for view in cep_group.lef cep_group_slow.lib cep_group_fast.lib; do \
+		cmp -s $(GROUP_FINAL)/$$view $(GROUP_VIEWS)/$$view || cp $(GROUP_FINAL)/$$view $(GROUP_VIEWS)/$$view; \
+	done
+else
 $(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib &: \
 		$(GROUP_VIEWS)/cep_group_ports.v $(PROJECT_ROOT)/flow/yola_cep/group_stand_in.tcl \
 		$(PROJECT_ROOT)/flow/yola_cep/group_model.tcl $(PROJECT_ROOT)/constraints/cep_group.sdc $(GROUP_STALE)
@@ -167,6 +179,7 @@ ifneq ($(GROUP_PLACED),)
 	$(call group_view,group_model,_fast) VIEW_CORNER=fast
 else
 	$(call group_view,group_stand_in)
+endif
 endif
 
 # Synthesis

@@ -23,6 +23,23 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Buffer the inputs that reach a cell other than a buffer
+# Placement buffers the ports before the chains are stitched, so a scan input that synthesis left unconnected
+# reaches its first flop directly (scan_in[38]). The clock ports are left to the tree.
+lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_master
+set dbu [$block getDbUnitsPerMicron]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$term getName] in {clk pclk}} continue
+  set loads [$net getITerms]
+  if {![llength [lsearch -all -inline -not -regexp [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] {^BUF}]]} continue
+  set box [[lindex [$term getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $buffer_master -load_pins [lmap iterm $loads {timing_pin $iterm}] \
+    -buffer_name input_[regsub -all {\W} [$term getName] _] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  puts "cts: [$term getName] buffered"
+}
+
 # Take the SRAMs, partitions and ungated flops off the tree
 # The tree builder gives macros a tree of their own, which clocks SRAMs well ahead of the registers. It also
 # delays the few ungated flops with a chain of buffers to meet the branches below the clock gates, and
