@@ -4,9 +4,19 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(PROJECT_ROOT)/build
 FLOW_THREADS ?= 8
 
-# The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4 has no scan twin, and
-# leaving it out maps every flop to DFFHQN, which the scan stage swaps for SDFH.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Content stamps of the sources
+# A fresh checkout dates every file anew. Stages therefore depend on a stamp of each source, which takes the
+# current time only when the source's content changes. A new stamp is dated at the epoch, so that a checkout laid
+# over an existing build reruns nothing. The stamps are brought up to date whenever make reads this file.
+STAMPS = $(BUILD)/stamps
+src = $(patsubst $(PROJECT_ROOT)/%,$(STAMPS)/%.sha,$(1))
+STAMPED := $(shell cd $(PROJECT_ROOT) && for file in $$(find flow rtl constraints -type f); do \
+	stamp=$(STAMPS)/$$file.sha; mkdir -p $$(dirname $$stamp); \
+	if [ ! -f $$stamp ]; then sha256sum < $$file > $$stamp; touch -d @0 $$stamp; \
+	elif ! sha256sum < $$file | cmp -s - $$stamp; then sha256sum < $$file > $$stamp; echo $$file; fi; done)
+ifneq ($(STAMPED),)
+$(info sources changed since the last build: $(STAMPED))
+endif
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -20,8 +30,8 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-GROUP_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/cep_group/config.mk \
-	$(PROJECT_ROOT)/constraints/cep_group.sdc
+GROUP_COMMON = $(call src,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/cep_group/config.mk \
+	$(PROJECT_ROOT)/constraints/cep_group.sdc)
 
 .PHONY: cep_group-synth cep_group-floorplan cep_group-pdn cep_group-place cep_group-timing cep_group-image \
 	cep_group-check cep_group-clean
@@ -29,8 +39,8 @@ GROUP_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flo
 # Synthesis
 cep_group-synth: $(BUILD)/cep_group/synth.v
 
-$(BUILD)/cep_group/synth.v: $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/group/*.sv) \
-		$(PROJECT_ROOT)/flow/cep_group/config.mk
+$(BUILD)/cep_group/synth.v: $(call src,$(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/group/*.sv)) \
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/config.mk)
 	mkdir -p $(BUILD)/cep_group
 	$(call orfs,cep_group) clean_synth
 	$(call orfs,cep_group) synth
@@ -41,14 +51,15 @@ cep_group-floorplan: $(BUILD)/cep_group/floorplan.odb
 cep_group-pdn: $(BUILD)/cep_group/pdn.odb
 cep_group-place: $(BUILD)/cep_group/place.odb
 
-$(BUILD)/cep_group/floorplan.odb: $(BUILD)/cep_group/synth.v $(PROJECT_ROOT)/flow/cep_group/floorplan.tcl $(GROUP_COMMON)
+$(BUILD)/cep_group/floorplan.odb: $(BUILD)/cep_group/synth.v $(GROUP_COMMON) \
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/floorplan.tcl)
 	$(call stage,cep_group,floorplan)
 
-$(BUILD)/cep_group/pdn.odb: $(BUILD)/cep_group/floorplan.odb $(PROJECT_ROOT)/flow/cep_group/pdn.tcl
+$(BUILD)/cep_group/pdn.odb: $(BUILD)/cep_group/floorplan.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/pdn.tcl)
 	$(call stage,cep_group,pdn)
 
-$(BUILD)/cep_group/place.odb: $(BUILD)/cep_group/pdn.odb $(PROJECT_ROOT)/flow/cep_group/place.tcl \
-		$(PROJECT_ROOT)/flow/common/scan.tcl
+$(BUILD)/cep_group/place.odb: $(BUILD)/cep_group/pdn.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/place.tcl) \
+		$(call src,$(PROJECT_ROOT)/flow/common/scan.tcl)
 	$(call stage,cep_group,place)
 
 # Timing, layout picture and floorplan targets
@@ -81,17 +92,17 @@ cep_group-route: $(BUILD)/cep_group/route.odb
 cep_group-final: $(GROUP_FINAL)/final.gds
 cep_group-views: $(GROUP_VIEW_FILES)
 
-$(BUILD)/cep_group/cts.odb: $(BUILD)/cep_group/place.odb $(PROJECT_ROOT)/flow/cep_group/cts.tcl \
-		$(PROJECT_ROOT)/flow/cep_group/clocks.tcl
+$(BUILD)/cep_group/cts.odb: $(BUILD)/cep_group/place.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/cts.tcl) \
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/clocks.tcl)
 	$(call stage,cep_group,cts)
 
-$(BUILD)/cep_group/grt.odb: $(BUILD)/cep_group/cts.odb $(PROJECT_ROOT)/flow/cep_group/grt.tcl
+$(BUILD)/cep_group/grt.odb: $(BUILD)/cep_group/cts.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/grt.tcl)
 	$(call stage,cep_group,grt)
 
 # The router stops after ROUTE_ITERATIONS passes, with any violations left for sign-off to list.
 ROUTE_ITERATIONS ?= 64
 
-$(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(PROJECT_ROOT)/flow/cep_group/route.tcl
+$(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/route.tcl)
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Repair on the extracted layout and route again
@@ -100,17 +111,17 @@ ECO_CLOCK_SLEW ?= 60
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 
-$(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(PROJECT_ROOT)/flow/cep_group/eco.tcl
+$(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
 	$(call stage,cep_group,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 # Fill, the final database and the GDS
 $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
-		$(PROJECT_ROOT)/flow/cep_group/finish.tcl
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl)
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 
 # Hand-off views, one corner a session
 # With several corners loaded, every timing view would get the slow corner's clock-to-output.
-$(GROUP_VIEW_FILES) &: $(GROUP_FINAL)/final.odb $(PROJECT_ROOT)/flow/cep_group/views.tcl
+$(GROUP_VIEW_FILES) &: $(GROUP_FINAL)/final.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/views.tcl)
 	$(call stage_file,cep_group,cep_group/views.tcl,views_slow) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=slow
 	$(call stage_file,cep_group,cep_group/views.tcl,views_fast) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=fast
 	$(call stage_file,cep_group,cep_group/views.tcl,views_typ) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=typ
@@ -127,8 +138,8 @@ cep_group-signoff: $(GROUP_FINAL)/final.gds $(GROUP_VIEW_FILES)
 
 # Top level
 TOP_RESULTS = $(BUILD)/yola_cep/orfs/results/asap7/yola_cep/base
-TOP_COMMON = $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/yola_cep/config.mk \
-	$(PROJECT_ROOT)/constraints/yola_cep.sdc
+TOP_COMMON = $(call src,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/yola_cep/config.mk \
+	$(PROJECT_ROOT)/constraints/yola_cep.sdc)
 GROUP_VIEWS = $(BUILD)/yola_cep/group
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -156,7 +167,7 @@ group_view = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 yola_cep-views: $(GROUP_VIEWS)/cep_group.lef
 
-$(GROUP_VIEWS)/cep_group_ports.v: $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/group/*.sv)
+$(GROUP_VIEWS)/cep_group_ports.v: $(call src,$(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv $(PROJECT_ROOT)/rtl/group/*.sv))
 	mkdir -p $(GROUP_VIEWS)
 	yosys -q -p "read_liberty -lib $(NLDM)/fakeram7_256x32.lib $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
 		read_slang --top cep_group $(sort $^); blackbox cep_group; select =cep_group; \
@@ -172,8 +183,9 @@ $(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/ce
 	done
 else
 $(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib &: \
-		$(GROUP_VIEWS)/cep_group_ports.v $(PROJECT_ROOT)/flow/yola_cep/group_stand_in.tcl \
-		$(PROJECT_ROOT)/flow/yola_cep/group_model.tcl $(PROJECT_ROOT)/constraints/cep_group.sdc $(GROUP_STALE)
+		$(GROUP_VIEWS)/cep_group_ports.v $(GROUP_STALE) \
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/group_stand_in.tcl \
+		$(PROJECT_ROOT)/flow/yola_cep/group_model.tcl $(PROJECT_ROOT)/constraints/cep_group.sdc)
 ifneq ($(GROUP_PLACED),)
 	$(call group_view,group_model,_slow) VIEW_CORNER=slow
 	$(call group_view,group_model,_fast) VIEW_CORNER=fast
@@ -187,7 +199,8 @@ endif
 # OpenROAD's netlist reader takes no parameters. The hardened block has the same default, so it is dropped.
 yola_cep-synth: $(BUILD)/yola_cep/synth/1_2_yosys.v
 
-$(BUILD)/yola_cep/synth/1_2_yosys.v: $(wildcard $(PROJECT_ROOT)/rtl/*/*.sv) $(PROJECT_ROOT)/flow/yola_cep/config.mk
+$(BUILD)/yola_cep/synth/1_2_yosys.v: $(call src,$(wildcard $(PROJECT_ROOT)/rtl/*/*.sv) \
+		$(PROJECT_ROOT)/flow/yola_cep/config.mk)
 	mkdir -p $(BUILD)/yola_cep/synth
 	$(call orfs,yola_cep) clean_synth
 	$(call orfs,yola_cep) $(TOP_RESULTS)/1_2_yosys.v
@@ -200,14 +213,14 @@ yola_cep-pdn: $(BUILD)/yola_cep/pdn.odb
 yola_cep-place: $(BUILD)/yola_cep/place.odb
 
 $(BUILD)/yola_cep/floorplan.odb: $(BUILD)/yola_cep/synth/1_2_yosys.v $(GROUP_VIEWS)/cep_group.lef \
-		$(PROJECT_ROOT)/flow/yola_cep/floorplan.tcl $(TOP_COMMON)
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/floorplan.tcl) $(TOP_COMMON)
 	$(call stage,yola_cep,floorplan)
 
-$(BUILD)/yola_cep/pdn.odb: $(BUILD)/yola_cep/floorplan.odb $(PROJECT_ROOT)/flow/yola_cep/pdn.tcl
+$(BUILD)/yola_cep/pdn.odb: $(BUILD)/yola_cep/floorplan.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/pdn.tcl)
 	$(call stage,yola_cep,pdn)
 
-$(BUILD)/yola_cep/place.odb: $(BUILD)/yola_cep/pdn.odb $(PROJECT_ROOT)/flow/yola_cep/place.tcl \
-		$(PROJECT_ROOT)/flow/yola_cep/scan.tcl
+$(BUILD)/yola_cep/place.odb: $(BUILD)/yola_cep/pdn.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/place.tcl \
+		$(PROJECT_ROOT)/flow/yola_cep/scan.tcl)
 	$(call stage,yola_cep,place) QT_QPA_PLATFORM=offscreen
 
 # Constraints and taps of the placed top, before routing
@@ -218,33 +231,42 @@ yola_cep-clean:
 	rm -rf $(BUILD)/yola_cep
 
 # Bump feed points for the IR analysis
-yola_cep-bumps: $(BUILD)/yola_cep/pdn.odb $(PROJECT_ROOT)/flow/yola_cep/bumps.tcl
+yola_cep-bumps: $(BUILD)/yola_cep/pdn.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/bumps.tcl)
 	$(call stage,yola_cep,bumps) BUMPS_FILE=$(PROJECT_ROOT)/flow/yola_cep/bumps.toml
 
 # Clock tree, routing and finishing
 TOP_FINAL = $(BUILD)/yola_cep/final
-TOP_CLOCKS = $(PROJECT_ROOT)/flow/yola_cep/clocks.tcl $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib
+TOP_CLOCKS = $(call src,$(PROJECT_ROOT)/flow/yola_cep/clocks.tcl) $(GROUP_VIEWS)/cep_group_slow.lib \
+	$(GROUP_VIEWS)/cep_group_fast.lib
 
-.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-final yola_cep-image yola_cep-report
+.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-final yola_cep-image yola_cep-report
 
 yola_cep-cts: $(BUILD)/yola_cep/cts.odb
 yola_cep-grt: $(BUILD)/yola_cep/grt.odb
 yola_cep-route: $(BUILD)/yola_cep/route.odb
 yola_cep-final: $(TOP_FINAL)/final.gds
 
-$(BUILD)/yola_cep/cts.odb: $(BUILD)/yola_cep/place.odb $(PROJECT_ROOT)/flow/yola_cep/cts.tcl $(TOP_CLOCKS)
+$(BUILD)/yola_cep/cts.odb: $(BUILD)/yola_cep/place.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/cts.tcl) $(TOP_CLOCKS)
 	$(call stage,yola_cep,cts)
 
-$(BUILD)/yola_cep/grt.odb: $(BUILD)/yola_cep/cts.odb $(PROJECT_ROOT)/flow/yola_cep/grt.tcl
+$(BUILD)/yola_cep/grt.odb: $(BUILD)/yola_cep/cts.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/grt.tcl)
 	$(call stage,yola_cep,grt)
 
-$(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(PROJECT_ROOT)/flow/yola_cep/route.tcl
+$(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/route.tcl) \
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl)
 	$(call stage,yola_cep,route)
+
+# Repair on the extracted layout and route again
+yola_cep-eco: $(BUILD)/yola_cep/eco.odb
+
+$(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/eco.tcl) \
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl)
+	$(call stage,yola_cep,eco)
 
 # Fill, the final database and the GDS with the routed partition's layout
 # The partition's GDS is never made from here, and the stage stops when it is missing.
 $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/route.odb \
-		$(PROJECT_ROOT)/flow/yola_cep/finish.tcl $(wildcard $(GROUP_FINAL)/final.gds)
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl) $(wildcard $(GROUP_FINAL)/final.gds)
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
 
 # Layout picture of the routed top
@@ -252,6 +274,6 @@ yola_cep-image: $(BUILD)/yola_cep/route.odb
 	$(call stage_file,yola_cep,common/image.tcl,image) STAGE=route QT_QPA_PLATFORM=offscreen
 
 # Timing of the final database in each mode, on its extracted parasitics
-yola_cep-report: $(TOP_FINAL)/final.odb $(TOP_CLOCKS) $(PROJECT_ROOT)/flow/yola_cep/report.tcl
+yola_cep-report: $(TOP_FINAL)/final.odb $(TOP_CLOCKS) $(call src,$(PROJECT_ROOT)/flow/yola_cep/report.tcl)
 	$(call stage_file,yola_cep,yola_cep/report.tcl,report_func) FINAL_DIR=$(TOP_FINAL) SIGNOFF_MODE=func
 	$(call stage_file,yola_cep,yola_cep/report.tcl,report_shift) FINAL_DIR=$(TOP_FINAL) SIGNOFF_MODE=shift
