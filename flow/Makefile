@@ -105,17 +105,24 @@ ROUTE_ITERATIONS ?= 64
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/route.tcl)
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-# Repair on the extracted layout and route again
-# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers.
+# Repair on the extracted layout and route again, in two rounds
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers in the first round. Its full
+# reroute moves clock wires too, which left scan paths up to 12.6 ps short of hold at FF, so a second round
+# repairs the rerouted layout.
 ECO_CLOCK_SLEW ?= 60
 
-cep_group-eco: $(BUILD)/cep_group/eco.odb
+cep_group-eco: $(BUILD)/cep_group/eco2.odb
 
 $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
-	$(call stage,cep_group,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+
+$(BUILD)/cep_group/eco2.odb: $(BUILD)/cep_group/eco.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
+	$(call stage_file,cep_group,cep_group/eco.tcl,eco2) ECO_STAGE=eco2 ECO_SOURCE=eco \
+		ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 # Fill, the final database and the GDS
-$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
+$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco2.odb \
 		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl)
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 
