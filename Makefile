@@ -35,44 +35,112 @@ early: $(BUILD)/cep_group/place.odb $(BUILD)/yola_cep/synth/1_2_yosys.v
 	signoff run signoff/cep_group.toml --early $(BUILD)/cep_group/place.odb --out build/ci/cep_group-early -j $(SIGNOFF_THREADS)
 	signoff run signoff/yola_cep.toml --early $(BUILD)/yola_cep/synth/1_2_yosys.v --out build/ci/yola_cep-early -j $(SIGNOFF_THREADS)
 
-# The project's own checks, on the newest database of each level
-GROUP_DB ?= $(firstword $(wildcard $(BUILD)/cep_group/final/final.odb) $(BUILD)/cep_group/place.odb)
-TOP_DB ?= $(firstword $(wildcard $(BUILD)/yola_cep/final/final.odb) $(BUILD)/yola_cep/place.odb)
+# The project's own checks
+# CI checks the placed partition. The other checks read the final database of each level, the partition's views and
+# parasitics beside its database, and the top's parasitics from its report stage. Each path can be set on make's
+# command line, for example to check a copy of an earlier run.
 CHECKS = $(BUILD)/checks
+CHECK_GROUP_PLACED ?= $(BUILD)/cep_group/place.odb
+CHECK_GROUP_DIR ?= $(GROUP_FINAL)
+CHECK_TOP_DIR ?= $(TOP_FINAL)
+CHECK_TOP_SPEF ?= $(BUILD)/yola_cep/reports/final_func.spef
+CHECK_GROUP_DB = $(CHECK_GROUP_DIR)/final.odb
+CHECK_TOP_DB = $(CHECK_TOP_DIR)/final.odb
 
-# The clock tree check reads the final database with its extracted parasitics, or before that the global route,
-# which it times on global-route estimates
-GROUP_TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/cep_group/,final/final.odb grt.odb cts.odb)) \
-	$(BUILD)/cep_group/final/final.odb)
-TOP_TREE_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/yola_cep/,final/final.odb grt.odb cts.odb)) \
-	$(BUILD)/yola_cep/final/final.odb)
-tree_spef = $(if $(filter %/final/final.odb,$(1)),$(foreach corner,slow fast,--spef $(corner)=$(dir $(1))$(2)_$(corner).spef))
+GROUP_CHECKS = scan reset_x cells clock_tree
+TOP_CHECKS = scan reset_x cells sram_enables power power_density flat_timing clock_tree
 
-.PHONY: checks checks-group checks-group-placed checks-top script-tests
+.PHONY: checks checks-group checks-group-placed checks-top script-tests $(addprefix checks-group-,$(GROUP_CHECKS)) \
+	$(addprefix checks-top-,$(TOP_CHECKS))
+
+# Run the checks one at a time and in order, because the power-density map reads the power check's report and the
+# SRAM and power checks share one bench build. With make -k every check runs when an earlier one fails.
+.NOTPARALLEL: checks checks-group checks-top
 
 checks: checks-group checks-top
 
 # The checks that a placed partition can take, which CI runs
 checks-group-placed:
-	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(GROUP_DB) --work $(CHECKS)
+	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
+	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
+	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
 
-checks-group: checks-group-placed
-	$(PYTHON) scripts/check_clock_tree.py --top cep_group --db $(GROUP_TREE_DB) \
-		$(call tree_spef,$(GROUP_TREE_DB),cep_group) --work $(CHECKS)
+# The partition's final database
+checks-group: $(addprefix checks-group-,$(GROUP_CHECKS))
 
-checks-top:
-	$(PYTHON) scripts/check_scan.py --top yola_cep --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_reset_x.py --top yola_cep --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_cells.py --top yola_cep --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_sram_enables.py --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_power.py --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_power_density.py --top-db $(TOP_DB) --group-db $(GROUP_DB) --power $(CHECKS)/power --work $(CHECKS)
-	$(PYTHON) scripts/check_flat_timing.py --netlist $(TOP_DB) --group $(GROUP_DB) --work $(CHECKS)
-	$(PYTHON) scripts/check_clock_tree.py --top yola_cep --db $(TOP_TREE_DB) $(call tree_spef,$(TOP_TREE_DB),yola_cep) \
-		--view slow=$(GROUP_VIEWS)/cep_group_slow.lib --view fast=$(GROUP_VIEWS)/cep_group_fast.lib --work $(CHECKS)
+checks-group-scan:
+	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(CHECK_GROUP_DB) --work $(CHECKS)
+
+checks-group-reset_x:
+	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(CHECK_GROUP_DB) --work $(CHECKS)
+
+checks-group-cells:
+	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(CHECK_GROUP_DB) --work $(CHECKS)
+
+checks-group-clock_tree:
+	$(PYTHON) scripts/check_clock_tree.py --top cep_group --db $(CHECK_GROUP_DB) \
+		--spef slow=$(CHECK_GROUP_DIR)/cep_group_slow.spef --spef fast=$(CHECK_GROUP_DIR)/cep_group_fast.spef \
+		--work $(CHECKS)
+
+# The top's final database, with the partition's inside each of its four instances
+checks-top: $(addprefix checks-top-,$(TOP_CHECKS))
+
+checks-top-scan:
+	$(PYTHON) scripts/check_scan.py --top yola_cep --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) --work $(CHECKS)
+
+checks-top-reset_x:
+	$(PYTHON) scripts/check_reset_x.py --top yola_cep --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) \
+		--work $(CHECKS)
+
+checks-top-cells:
+	$(PYTHON) scripts/check_cells.py --top yola_cep --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) \
+		--work $(CHECKS)
+
+checks-top-sram_enables:
+	$(PYTHON) scripts/check_sram_enables.py --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) --work $(CHECKS)
+
+# Power is reported at the typical corner
+checks-top-power:
+	$(PYTHON) scripts/check_power.py --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) \
+		--top-spef $(CHECK_TOP_SPEF) --group-spef $(CHECK_GROUP_DIR)/cep_group_typ.spef --work $(CHECKS)
+
+checks-top-power_density:
+	$(PYTHON) scripts/check_power_density.py --top-db $(CHECK_TOP_DB) --group-db $(CHECK_GROUP_DB) \
+		--power $(CHECKS)/power --work $(CHECKS)
+
+# The kit has one set of extraction rules, so the top's one SPEF serves both corners
+checks-top-flat_timing:
+	$(PYTHON) scripts/check_flat_timing.py --netlist $(CHECK_TOP_DB) --group $(CHECK_GROUP_DB) \
+		--top-spef SS=$(CHECK_TOP_SPEF) --top-spef FF=$(CHECK_TOP_SPEF) \
+		--group-spef SS=$(CHECK_GROUP_DIR)/cep_group_slow.spef --group-spef FF=$(CHECK_GROUP_DIR)/cep_group_fast.spef \
+		--work $(CHECKS)
+
+checks-top-clock_tree:
+	$(PYTHON) scripts/check_clock_tree.py --top yola_cep --db $(CHECK_TOP_DB) \
+		--spef slow=$(CHECK_TOP_SPEF) --spef fast=$(CHECK_TOP_SPEF) \
+		--view slow=$(CHECK_GROUP_DIR)/cep_group_slow.lib --view fast=$(CHECK_GROUP_DIR)/cep_group_fast.lib \
+		--work $(CHECKS)
 
 # Show that each of those checks fails on a bad input
 script-tests:
-	bash tests/scripts/run.sh
+	CHECKS=$(CHECKS) TOP_DB=$(CHECK_TOP_DB) GROUP_DB=$(CHECK_GROUP_DB) bash tests/scripts/run.sh
+
+# Sign-off: both levels from their sources to GDS, then signoff at each level and the project's checks
+# Every step runs even when an earlier one fails, so that one run shows every failure. A failed step is written to
+# SIGNOFF_FAILED, and the target fails at its end when any step did.
+SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps.txt
+
+.PHONY: signoff
+
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -k cep_group-final cep_group-views yola_cep-final yola_cep-report || echo "build" >> $(SIGNOFF_FAILED)
+	signoff run signoff/cep_group.toml --out build/signoff/cep_group -j $(SIGNOFF_THREADS) \
+		|| echo "signoff cep_group" >> $(SIGNOFF_FAILED)
+	signoff run signoff/yola_cep.toml --out build/signoff/yola_cep -j $(SIGNOFF_THREADS) \
+		|| echo "signoff yola_cep" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k checks-group || echo "checks-group" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k checks-top || echo "checks-top" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: PASS in every step"

@@ -25,9 +25,8 @@ def spef_files(entries):
     return files
 
 
-def has_tree(netlist_file, top, outputs):
+def has_tree(netlist):
     # Call the clock a tree when no net on the way from the clk port drives more than a handful of pins
-    netlist = gl.Netlist(gl.parse_netlist(netlist_file)[top], outputs)
     loads = len(netlist.loads.get(netlist.find("clk"), []))
     return loads <= TREE_FANOUT, loads
 
@@ -68,10 +67,13 @@ def main(check):
     group_file = gl.write_netlist(args.group, work, "cep_group")
     top_file = gl.write_netlist(args.netlist, work, "yola_cep", [group_file])
     outputs = gl.pin_directions([models, *gl.SRAM_MODELS, group_file])
+    top = gl.Netlist(gl.parse_netlist(top_file)["yola_cep"], outputs)
+    group = gl.Netlist(gl.parse_netlist(group_file)["cep_group"], outputs)
+    blocks = {instance: group for instance, (cell, _) in top.cells.items() if cell == "cep_group"}
     problems = []
     trees = True
-    for name, path in (("yola_cep", top_file), ("cep_group", group_file)):
-        tree, loads = has_tree(path, name, outputs)
+    for name, netlist in (("yola_cep", top), ("cep_group", group)):
+        tree, loads = has_tree(netlist)
         check.say(f"{name}: the clk port drives {loads} pins, {'a tree' if tree else 'no clock tree'}")
         if not tree:
             problems.append(f"no clock tree in {name}, so skew and insertion delay are not judged")
@@ -106,6 +108,10 @@ def main(check):
                 raise gl.CheckError(f"the session for {mode} at {corner} stopped early "
                                     f"(log {work}/{mode}_{corner}.log)")
             slacks = read_slacks(Path(f"{prefix}.slack.rpt"))
+            if corner in top_spef and corner in group_spef:
+                for kind, names in gl.read_annotation(Path(f"{prefix}.annotation.rpt"), top, blocks).items():
+                    if names:
+                        problems.append(f"{len(names)} {kind} drivers in {mode} at {corner}, such as {names[0]}")
             for kind in checks:
                 wns, tns = slacks[f"{kind}_wns"], slacks[f"{kind}_tns"]
                 check.say(f"{mode} {corner} {kind}: worst slack {wns:.1f} ps, total negative {tns:.1f} ps")

@@ -26,8 +26,11 @@ if {$::env(FLAT_GROUP_SPEF) ne ""} {
   }
 }
 
-# Report the worst setup and hold paths
+# List the drivers that the parasitics leave out
 set prefix $::env(FLAT_OUT)
+report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
+
+# Report the worst setup and hold paths
 report_checks -path_delay max -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -digits 1 > $prefix.hold.rpt
 report_worst_slack -max -digits 1 > $prefix.slack.rpt

@@ -194,6 +194,11 @@ def simulate(check, args, work, out):
         check.say(f"{name}: window {start_ns:.1f} to {end_ns:.1f} ns of run {test}, "
                   f"SRAMs {sum(mw for _, _, mw in macros):.2f} mW")
 
+    # Name the parasitics as the bench's netlists name their cells
+    spef = {}
+    for level, path in (("top", args.top_spef), ("group", args.group_spef)):
+        spef[level] = str(gate_bench.plain_spef(Path(path), out / f"{level}.spef")) if path else ""
+
     # Report power in OpenSTA at the typical corner
     check.say("reporting power at the typical corner")
     libraries = [*gl.liberty_files("TT"), *(gl.LIB_DIR / f"{cell}.lib" for cell in SRAM_MW)]
@@ -202,8 +207,8 @@ def simulate(check, args, work, out):
         "POWER_TOP": str(top_file),
         "POWER_GROUP": str(group_file),
         "POWER_SDC": str(gl.ROOT / "constraints" / "yola_cep.sdc"),
-        "POWER_TOP_SPEF": args.top_spef,
-        "POWER_GROUP_SPEF": args.group_spef,
+        "POWER_TOP_SPEF": spef["top"],
+        "POWER_GROUP_SPEF": spef["group"],
         "POWER_SCOPE": SCOPE,
         "POWER_ACTIVITY": " ".join(activity),
         "POWER_OUT": str(out),
@@ -211,16 +216,25 @@ def simulate(check, args, work, out):
     }
     gl.run(["env", *(f"{key}={value}" for key, value in environment.items()), "sta", "-no_splash", "-exit",
             "-threads", gl.THREADS, str(gl.ROOT / "scripts" / "check_power.tcl")], out / "sta.log", args.timeout)
-    if not args.top_spef or not args.group_spef:
-        check.say("note: no parasitics for one level, so its wires add no switching power")
+
+    # Require parasitics on every driver when they were given
+    if args.estimate:
+        (out / "parasitics.txt").write_text("none\n")
+        return
+    blocks = {instance: group for instance, (cell, _) in top.cells.items() if cell == "cep_group"}
+    for kind, names in gl.read_annotation(out / "parasitics.rpt", top, blocks).items():
+        if names:
+            raise gl.CheckError(f"{len(names)} {kind} drivers in the power session, such as {names[0]}")
+    (out / "parasitics.txt").write_text(f"{args.top_spef}\n{args.group_spef}\n")
 
 
 def main(check):
     parser = argparse.ArgumentParser(description="Standard-cell and SRAM power of the three workloads")
     parser.add_argument("--netlist", help="the top's database or netlist")
     parser.add_argument("--group", help="the partition's database or netlist")
-    parser.add_argument("--top-spef", default="")
-    parser.add_argument("--group-spef", default="")
+    parser.add_argument("--top-spef", default="", help="the top's parasitics")
+    parser.add_argument("--group-spef", default="", help="the partition's parasitics at the typical corner")
+    parser.add_argument("--estimate", action="store_true", help="report without parasitics, as for a placed design")
     parser.add_argument("--period-ns", type=float, default=1.0)
     parser.add_argument("--work", default=str(gl.ROOT / "build" / "checks"))
     parser.add_argument("--replay", action="store_true", help="judge the reports recorded under --work again")
@@ -232,7 +246,23 @@ def main(check):
     if not args.replay:
         if not args.netlist or not args.group:
             raise gl.CheckError("give --netlist and --group, or --replay")
+        if args.estimate == bool(args.top_spef or args.group_spef):
+            raise gl.CheckError("give --top-spef and --group-spef, or --estimate without them")
+        if not args.estimate:
+            gl.need_file(args.top_spef, "top parasitics")
+            gl.need_file(args.group_spef, "partition parasitics")
+
+        # Clear the reports of an earlier run
+        for name, _, _, _ in WORKLOADS:
+            for stale in (f"power_{name}.json", f"annotation_{name}.rpt", f"sram_{name}.tsv", f"instances_{name}.json"):
+                (out / stale).unlink(missing_ok=True)
+        for stale in ("parasitics.rpt", "parasitics.txt"):
+            (out / stale).unlink(missing_ok=True)
         simulate(check, args, work, out)
+    parasitics = out / "parasitics.txt"
+    estimate = not parasitics.is_file() or parasitics.read_text().strip() == "none"
+    if estimate:
+        check.say("note: no wire parasitics, so the figures are estimates")
 
     # Take the standard cells' share of each report and the SRAMs' figures
     cells_mw = {}
@@ -269,7 +299,7 @@ def main(check):
     if problems:
         raise gl.CheckError("; ".join(problems))
     check.passed(f"full load {full:.2f} mW, idle {100 * idle_ratio:.1f}%, eighth {100 * eighth_ratio:.1f}% "
-                 f"of full load in standard cells")
+                 f"of full load in standard cells" + (", estimated without parasitics" if estimate else ""))
 
 
 if __name__ == "__main__":

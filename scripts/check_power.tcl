@@ -21,9 +21,10 @@ if {$::env(POWER_GROUP_SPEF) ne ""} {
     read_spef -path [get_full_name $instance] $::env(POWER_GROUP_SPEF)
   }
 }
+set out $::env(POWER_OUT)
+report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 
 # Report each workload from its activity
-set out $::env(POWER_OUT)
 foreach {name activity} $::env(POWER_ACTIVITY) {
   puts "power: reading the activity of $name from $activity"
   read_saif -scope $::env(POWER_SCOPE) $activity

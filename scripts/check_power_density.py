@@ -100,6 +100,7 @@ def main(check):
             check.say(f"writing the instance boxes of {database}")
             gl.run(["env", f"BOXES_DB={database}", f"BOXES_OUT={target}", "openroad", "-exit", "-no_splash",
                     str(gl.ROOT / "scripts" / "write_instance_boxes.tcl")], work / f"boxes_{level}.log", 600)
+            gl.record_sources(target, [database])
         boxes[level] = read_boxes(target)
     die, top_boxes = boxes["top"]
     _, group_boxes = boxes["group"]
@@ -107,9 +108,15 @@ def main(check):
     if len(blocks) != 4:
         raise gl.CheckError(f"the top holds {len(blocks)} partitions, not 4")
 
+    # Refuse instance power older than either database, which would come from another layout
+    instance_power = gl.need_file(power_dir / "instances_full_load.json", "instance power")
+    for database in (args.top_db, args.group_db):
+        if instance_power.stat().st_mtime < Path(database).stat().st_mtime:
+            raise gl.CheckError(f"the instance power {instance_power} is older than the database {database}")
+
     # Read the power of each cell, and each SRAM's power from its enables in place of its Liberty figure
     # The report does not escape the backslashes in its names, so it is read with a pattern and not as JSON.
-    report = gl.need_file(power_dir / "instances_full_load.json", "instance power").read_text()
+    report = instance_power.read_text()
     entries = re.findall(r'"name": "([^"]+)",\s*"internal": \S+,\s*"switching": \S+,\s*"leakage": \S+,'
                          r'\s*"total": ([-+0-9.eE]+)', report)
     expected = report.count('"name"')
@@ -196,9 +203,8 @@ def main(check):
                                                                           and row < keep_out_tiles)
     if borders:
         check.passed(f"the densest tile, {density[ranked[0]]:.2f} W/mm2, borders the keep-out")
-    check.say(f"note: the densest tile lies {column} tiles west and {row} tiles north of the southeast corner, "
-              "not beside the keep-out")
-    check.noted(f"the densest tile, {density[ranked[0]]:.2f} W/mm2, does not border the keep-out")
+    check.failed(f"the densest tile, {density[ranked[0]]:.2f} W/mm2, lies {column} tiles west and {row} tiles north "
+                 "of the southeast corner, not beside the keep-out")
 
 
 if __name__ == "__main__":

@@ -116,6 +116,7 @@ def build(check, top_source, group_source, work, timeout):
     gl.run(command, work / "build.log", timeout)
     recorded.write_text(" ".join(command))
     gl.need_file(binary, "bench binary")
+    gl.record_sources(binary, sources)
     return binary, sram_list, top_file, group_file
 
 
@@ -125,6 +126,23 @@ def plain_names(source):
     if not gl.fresh(target, [source]):
         text = re.sub(r"\\\S+", lambda found: found.group(0).replace("/", "."), source.read_text())
         target.write_text(text)
+        gl.record_sources(target, [source])
+    return target
+
+
+def plain_spef(source, target):
+    # Write every divider inside the names of a SPEF file as a dot, to match the netlists of plain_names
+    # A level's SPEF is flat, so each divider after its header is part of a name, escaped or not.
+    if gl.fresh(target, [source]):
+        return target
+    body = False
+    with open(gl.need_file(source, "parasitics"), errors="replace") as lines, open(target, "w") as out:
+        for line in lines:
+            body = body or line.startswith(("*NAME_MAP", "*POWER_NETS", "*GROUND_NETS", "*PORTS", "*D_NET"))
+            out.write(line.replace("\\/", ".").replace("/", ".") if body else line)
+    if not body:
+        raise gl.CheckError(f"{source} holds no SPEF body")
+    gl.record_sources(target, [source])
     return target
 
 
@@ -132,6 +150,7 @@ def run(check, binary, test, plusargs, log, timeout):
     # Run one bench run from the project's root and read its figures
     check.say(f"running +test={test} {' '.join(plusargs)}")
     text = gl.run([str(binary), f"+test={test}", *plusargs], log, timeout, cwd=gl.ROOT)
+    gl.record_sources(log, [binary])
     return text, read_figures(text)
 
 

@@ -30,10 +30,6 @@ class Check:
         print(f"{self.name}: PASS {message}", flush=True)
         sys.exit(0)
 
-    def noted(self, message):
-        print(f"{self.name}: NOTE {message}", flush=True)
-        sys.exit(0)
-
     def failed(self, message):
         print(f"{self.name}: FAIL {message}", flush=True)
         sys.exit(1)
@@ -72,12 +68,72 @@ def need_file(path, what):
     return path
 
 
-# Tell whether target exists and is newer than every source
+# Tell whether target exists, is newer than every source and was written from the same sources
+# The sources are kept beside the target, because an older database given in place of a newer one would
+# otherwise pass for unchanged.
 def fresh(target, sources):
     target = Path(target)
-    if not target.is_file():
+    record = Path(f"{target}.from")
+    if not target.is_file() or not record.is_file() or record.read_text() != source_list(sources):
         return False
     return all(target.stat().st_mtime >= Path(s).stat().st_mtime for s in sources)
+
+
+def record_sources(target, sources):
+    Path(f"{target}.from").write_text(source_list(sources))
+
+
+def source_list(sources):
+    return "".join(f"{Path(s).resolve()}\n" for s in sources)
+
+
+def read_annotation(path, top, blocks):
+    # Read the drivers that the parasitics leave out, and those whose parasitics miss some loads, which the report
+    # follows with those loads indented further. A driver that reaches no load has no net to extract (dummy clock
+    # loads, unused SRAM outputs, ignored port bits), so it is left out. The top's netlist and each partition
+    # instance's netlist tell which drivers have loads.
+    drivers = {}
+    kind = None
+    for line in need_file(path, "annotation report").read_text().splitlines():
+        found = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.$", line.strip())
+        if found:
+            kind = found.group(2)
+            drivers[kind] = [int(found.group(1)), []]
+        elif kind == "partially unannotated" and line.startswith("  ") and line.strip():
+            continue
+        elif kind and line.startswith(" ") and line.strip():
+            if kind == "partially unannotated" or drives_loads(line.strip(), top, blocks):
+                drivers[kind][1].append(line.strip())
+        elif line.strip():
+            raise CheckError(f"cannot read the annotation line '{line}' of {path}")
+    if sorted(drivers) != ["partially unannotated", "unannotated"]:
+        raise CheckError(f"{path} does not count both kinds of unannotated drivers")
+    for count, names in drivers.values():
+        if len(names) > count:
+            raise CheckError(f"{path} lists more drivers than it counts")
+    return {key: names for key, (_, names) in drivers.items()}
+
+
+def drives_loads(name, top, blocks):
+    # Find the driver that sta names, in the top or inside a partition instance, and tell whether its net has loads
+    parts = [re.sub(r"\\(.)", r"\1", part) for part in re.split(r"(?<!\\)/", name)]
+    netlist = top
+    if len(parts) > 2 and parts[0] in blocks:
+        netlist = blocks[parts[0]]
+        parts = parts[1:]
+    if len(parts) == 1:
+        if parts[0] not in netlist.module.ports and parts[0].split("[")[0] not in netlist.module.ports:
+            raise CheckError(f"the annotation report names {name}, which is no port")
+        net = netlist.find(parts[0])
+    else:
+        instance, pin = "/".join(parts[:-1]), parts[-1]
+        if instance not in netlist.cells:
+            raise CheckError(f"the annotation report names {name}, which is in no netlist")
+        bit = netlist.cells[instance][1].get(pin)
+        if bit is None:
+            return False
+        net = netlist.find(bit)
+    return bool(netlist.loads.get(net))
 
 
 # Netlists
@@ -89,9 +145,20 @@ def write_netlist(source, work, top, blackboxes=()):
     target = work / f"{top}.v"
     if fresh(target, [source, *blackboxes]):
         return target
+    target.unlink(missing_ok=True)
     if source.suffix == ".odb":
+        # Leave out fill and taps, which a routed database holds by the hundred thousand and which have no function
         script = work / f"{top}.write.tcl"
-        script.write_text(f"read_db {source}\nwrite_verilog {target}\n")
+        script.write_text(f"read_db {source}\n"
+                          "set physical {}\n"
+                          "foreach library [[ord::get_db] getLibs] {\n"
+                          "  foreach master [$library getMasters] {\n"
+                          "    if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {\n"
+                          "      lappend physical [$master getName]\n"
+                          "    }\n"
+                          "  }\n"
+                          "}\n"
+                          f"write_verilog -remove_cells $physical {target}\n")
         run(["openroad", "-exit", "-no_splash", "-threads", THREADS, str(script)], work / f"{top}.write.log", 600)
     else:
         libs = " ".join(str(p) for p in liberty_files("TT"))
@@ -101,6 +168,7 @@ def write_netlist(source, work, top, blackboxes=()):
                     f"write_verilog -noattr -noexpr -nohex -nodec {target}")
         run(["yosys", "-q", "-p", commands], work / f"{top}.flatten.log", 1200)
     need_file(target, "netlist")
+    record_sources(target, [source, *blackboxes])
     return target
 
 

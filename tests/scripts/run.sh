@@ -5,7 +5,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work="$root/build/checks/tests"
+work="${CHECKS:-$root/build/checks}/tests"
 scripts="$root/scripts"
 failures=0
 mkdir -p "$work"
@@ -28,14 +28,19 @@ expect_fail() {
   fi
 }
 
-# Pick the newest top database that holds the partitions
+# Take the databases that make names, or else the newest of each level
 top_db=${TOP_DB:-}
 for candidate in final/final.odb place.odb place_global.odb; do
   if [ -z "$top_db" ] && [ -f "$root/build/yola_cep/$candidate" ]; then
     top_db="$root/build/yola_cep/$candidate"
   fi
 done
-group_db=${GROUP_DB:-$root/build/cep_group/place.odb}
+group_db=${GROUP_DB:-}
+for candidate in final/final.odb place.odb; do
+  if [ -z "$group_db" ] && [ -f "$root/build/cep_group/$candidate" ]; then
+    group_db="$root/build/cep_group/$candidate"
+  fi
+done
 
 python3 "$here/make_replays.py" "$work/replay" || exit 1
 
@@ -43,18 +48,56 @@ expect_fail scan "2 problems in 2 chains" \
   python3 "$scripts/check_scan.py" --top scan_stuck --netlist "$here/scan_stuck.v" --work "$work"
 expect_fail reset_x "unknown after reset: grp_valid" \
   python3 "$scripts/check_reset_x.py" --top cep_group --netlist "$here/reset_unknown.v" --cycles 100 --work "$work"
-expect_fail cells "SLVT share 75.0% over 32%; gated share 0.0% under 90%" \
+expect_fail cells "SLVT share 75.0% over 32% in cells_leaky; gated share 0.0% under 90% in cells_leaky" \
   python3 "$scripts/check_cells.py" --top cells_leaky --netlist "$here/cells_leaky.v" --work "$work"
 expect_fail sram_enables "2 faults in the runs workload, eighth" \
   python3 "$scripts/check_sram_enables.py" --replay --work "$work/replay"
 expect_fail power "idle is 30.0% of full load, over 15%" \
   python3 "$scripts/check_power.py" --replay --work "$work/replay"
+expect_fail power_parasitics "give --top-spef and --group-spef, or --estimate without them" \
+  python3 "$scripts/check_power.py" --netlist "${top_db:-missing top database}" --group "${group_db:-missing}" \
+    --work "$work"
 expect_fail power_density "2 instances with power have no box" \
-  python3 "$scripts/check_power_density.py" --top-db "${top_db:-missing top database}" --group-db "$group_db" \
-    --power "$work/replay/power" --work "$work"
+  python3 "$scripts/check_power_density.py" --top-db "${top_db:-missing top database}" \
+    --group-db "${group_db:-missing}" --power "$work/replay/power" --work "$work"
+
+# Date the instance power before the databases, as a report left from an earlier layout would be
+rm -rf "$work/stale_power"
+cp -r "$work/replay/power" "$work/stale_power"
+touch -d "2000-01-01" "$work/stale_power/instances_full_load.json"
+expect_fail power_density_stale "is older than the database" \
+  python3 "$scripts/check_power_density.py" --top-db "${top_db:-missing top database}" \
+    --group-db "${group_db:-missing}" --power "$work/stale_power" --work "$work"
 expect_fail flat_timing "no clock tree" \
   python3 "$scripts/check_flat_timing.py" --netlist "$here/flat_top.v" --group "$here/flat_group.v" \
     --sdc "$here/flat.sdc" --modes func --work "$work"
+
+# Annotate the partition in full and only the first net of the top
+echo "run.sh: writing parasitics that leave out most of the top's nets"
+spef_header() {
+  printf '*SPEF "IEEE 1481-1998"\n*DESIGN "%s"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n*VERSION ""\n' "$1"
+  printf '*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
+  printf '*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+}
+spef_net() {
+  printf '*D_NET %s 0.6\n*CONN\n%s\n%s\n*CAP\n1 %s 0.3\n2 %s 0.3\n*RES\n1 %s %s 20.0\n*END\n\n' \
+    "$1" "$2" "$4" "$3" "$5" "$3" "$5"
+}
+{
+  spef_header cep_group
+  spef_net clk "*P clk I" clk "*I edge_in:CLK I" edge_in:CLK
+  spef_net bc_valid "*P bc_valid I" bc_valid "*I edge_in:D I" edge_in:D
+  spef_net held "*I edge_in:QN O" edge_in:QN "*I edge_out:D I" edge_out:D
+  spef_net grp_valid "*I edge_out:QN O" edge_out:QN "*P grp_valid O" grp_valid
+} >"$work/flat_group.spef"
+{
+  spef_header yola_cep
+  spef_net data "*P data I" data "*I flop0:D I" flop0:D
+} >"$work/flat_top.spef"
+expect_fail flat_parasitics "unannotated drivers in func at SS" \
+  python3 "$scripts/check_flat_timing.py" --netlist "$here/flat_top.v" --group "$here/flat_group.v" \
+    --sdc "$here/flat.sdc" --modes func --top-spef "SS=$work/flat_top.spef" --top-spef "FF=$work/flat_top.spef" \
+    --group-spef "SS=$work/flat_group.spef" --group-spef "FF=$work/flat_group.spef" --work "$work"
 expect_fail missing_input "is missing or empty" \
   python3 "$scripts/check_cells.py" --top cep_group --netlist "$work/no_such_netlist.v" --work "$work"
 
