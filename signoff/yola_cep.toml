@@ -1,5 +1,7 @@
 include = ["signoff/yola_cep.limits.toml", "flow/yola_cep/bumps.toml"]
 design = "designs/yola_cep.json"
+# the top holds four partitions and 116,000 cells in all, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/yola_cep/synth/1_2_yosys.v"
