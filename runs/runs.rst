@@ -128,3 +128,25 @@ names its record.
      - not run
      - 16,848 own cells
      - yola_cep_clock_tree_and_global_route
+   * - cep_group-eco-1
+     - cep_group
+     - 1cebb85
+     - repair on extracted parasitics, full reroute
+     - -0.6
+     - -0.6
+     - -12.6 (FF)
+     - 0
+     - 0 router violations
+     - 868 cells changed
+     - cep_group_repair_and_signoff
+   * - cep_group-eco-2, cep_group-signoff-2
+     - cep_group
+     - 1cebb85, signoff at 09925fa
+     - second repair round, GDS, views, full sign-off
+     - -5.2
+     - -6.8
+     - +9.0 (FF)
+     - 0
+     - 0 (deck passed)
+     - 29,518 placed cells, 56.8% utilization
+     - cep_group_repair_and_signoff

@@ -32,7 +32,12 @@ model = ["sim/fakeram7_256x32.v"]
 name = "cep_group"
 lef = "build/cep_group/final/cep_group.lef"
 gds = "build/cep_group/final/final.gds"
-lib = { slow = "build/cep_group/final/cep_group_slow.lib", fast = "build/cep_group/final/cep_group_fast.lib", typ = "build/cep_group/final/cep_group_typ.lib" }
+lib = { slow = "build/cep_group/final/cep_group_slow.lib", fast = "build/cep_group/final/cep_group_fast.lib", typical = "build/cep_group/final/cep_group_typ.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are whole words, so the byte offset is ignored, and the APB target starts a transfer on psel alone (its pready marks the end of the access phase)"
 
 [[inserted]]
 hold = { scan_en = 0 }
