@@ -51,6 +51,23 @@ from = ["rst_n", "preset_n"]
 modes = ["func"]
 reason = "each domain's reset is asserted asynchronously and released through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_target.acknowledge", "u_apb_target.core_ready"]
+reason = "the four-phase handshake between the APB bridge (pclk) and the register target (clk), and the core's ready status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_addr"]
+to = ["u_apb_target.access_write", "u_apb_target.access_wdata", "u_apb_target.access_addr"]
+reason = "the request's fields are held in pclk flops from before the request rises until the acknowledge is seen, and the target samples them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.read_data"]
+to = ["u_apb_bridge.apb_prdata"]
+reason = "the read data is held from before the acknowledge rises until the request falls, and the bridge samples it on its synchronized acknowledge"
+
 [power]
 workload = "test=workload"
 
