@@ -253,7 +253,12 @@ module cep_delay_line (
 
   // Arm the checks once the core reset has been seen low. A random power-up state can hold rst_n high for the
   // first edges, before anything is reset.
-  logic checks_armed = 1'b0;
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) checks_armed <= 1'b1;
   end
