@@ -150,3 +150,14 @@ names its record.
      - 0 (deck passed)
      - 29,518 placed cells, 56.8% utilization
      - cep_group_repair_and_signoff
+   * - yola_cep-route-2, yola_cep-signoff-1
+     - yola_cep
+     - 14fa2f9, signoff at 7a2dd4f
+     - detailed route, GDS, full sign-off, on the routed partition's views
+     - -17.0
+     - -36.4
+     - -0.7 (FF)
+     - 0
+     - 0 (deck passed)
+     - 18,706 own cells, 65.9% utilization
+     - yola_cep_route_and_signoff

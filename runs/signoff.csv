@@ -24,3 +24,29 @@ cep_group,setup_slack_ns,-0.005185
 cep_group,synth_cells,26141
 cep_group,timed_endpoints,12184
 cep_group,wire_length_um,308833
+yola_cep,bench_cycles_per_packet,4
+yola_cep,bench_eighth_end_ns,9894.6
+yola_cep,bench_eighth_start_ns,6694.6
+yola_cep,bench_idle_end_ns,14090.6
+yola_cep,bench_idle_start_ns,12090.6
+yola_cep,bench_latency_end_ns,7287.6
+yola_cep,bench_latency_start_ns,5014.6
+yola_cep,bench_report_latency_cycles,17
+yola_cep,bench_same_flow_cycles_per_packet,4
+yola_cep,bench_same_flow_end_ns,16814.6
+yola_cep,bench_same_flow_start_ns,14814.6
+yola_cep,bench_workload_end_ns,14824.6
+yola_cep,bench_workload_start_ns,10824.6
+yola_cep,cell_area_um2,2534.25
+yola_cep,core_area_um2,98242.1
+yola_cep,die_area_um2,99664.8
+yola_cep,excepted_endpoints,328
+yola_cep,exceptions,8
+yola_cep,hold_slack_ns,-0.000741
+yola_cep,max_delays_ns,1
+yola_cep,period_ns,1
+yola_cep,power_mw,75.1644
+yola_cep,setup_slack_ns,-0.017
+yola_cep,synth_cells,12031
+yola_cep,timed_endpoints,14832
+yola_cep,wire_length_um,376747

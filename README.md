@@ -10,7 +10,7 @@ packet that completes a pattern gives a 64-bit report on a second stream.
 Rules load over APB. The block is built in ASAP7 for a 1.0 GHz core clock,
 with 42 SRAMs.
 
-![placed top level](doc/images/yola_cep_placed.png)
+![routed top level](doc/images/yola_cep_routed.png)
 
 ![routed partition](doc/images/cep_group_routed.png)
 
@@ -20,52 +20,77 @@ table (`doc/design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is at full size: four `cep_group` partitions of about 28,600
-cells and eight state banks each, a top of about 13,700 cells of its own, and
-42 SRAMs. **It is not signed off.** The partition has been routed clean and
-`signoff` has run on it in full, ending `SIGNOFF FAIL` with five failing
-checks, all listed in `signoff/pending` (run record "cep_group detailed
-route, finishing and first sign-off run", flow of commit c38c990, run at
-commit 47d68e3). The top has reached global route. Figures below come from
-commit a6a8990 unless the row names another run.
+The design is at full size: four `cep_group` partitions of about 29,500
+placed cells and eight state banks each, a top of about 18,700 cells of its
+own, and 42 SRAMs. **It is not signed off.** Both levels have a routed
+database and GDS, and `signoff` has run on each in full. Neither ends in
+`SIGNOFF PASS`, and every miss stands in `signoff/pending` or in the open
+list below.
+
+The figures below come from these runs unless a row names another:
+
+- partition: run record "cep_group repair on the routed layout and second
+  sign-off run" (flow of commit 1cebb85, `signoff` at commit 09925fa, its
+  pending rows checked again at 7a2dd4f);
+- top: run record "yola_cep on the routed partition: detailed route, GDS and
+  first sign-off run" (flow of commit 14fa2f9, RTL of 83ff415, `signoff` at
+  7a2dd4f);
+- project checks: `make -k checks` on those two final databases.
+
+RTL freeze is declared at commit e12b753. Its last two RTL changes touch only
+the assertions of the delay line and the flow table, which now wait for the
+core reset. After freeze an RTL change needs a reason from a report, a review
+or a failing test, written in its commit. The top's layout was built from the
+RTL of 83ff415, which differs from the frozen RTL only in how the assertions'
+arming flag starts.
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`) and the review table,
   with a test or run named for every finding.
 - Reference model and generated vectors (`model/`, `tests/cases/`).
-- RTL of both levels, and the top-level testbench with twelve runs; all pass
-  under `signoff`, with coverage and mutants above their bars.
+- RTL of both levels, and the top-level testbench with twelve runs. All pass
+  under `signoff` on the RTL and on both levels' netlists (gatesim, from
+  random and all-ones starts), with coverage (in CI) and mutants above their
+  bars.
 - Constraints of both levels in the `func` and `shift` modes.
-- Both levels placed on the designed floorplan, with scan stitched, and
-  setup met at SS with ideal clocks.
-- The partition through clock tree, global and detailed route, fill, GDS and
-  hand-off views (abstract, netlist, SDC, Liberty and SPEF at the slow, fast
-  and typical corners, each written in a session of its own). Its sign-off
-  passes DRC, LVS, routing, equivalence, the match to the RTL, crossings, the
-  grid, IR drop, power, coverage and mutants.
+- Both levels through scan, clock tree, global and detailed route (clean),
+  fill and GDS, from committed files. The partition's hand-off views
+  (abstract, netlist, SDC, Liberty and SPEF at SS, FF and TT) are written one
+  corner a session, and the top is built on them.
+- The partition's repair on its extracted layout (`make cep_group-eco`, two
+  rounds, each routed again in full). Its sign-off passes every check but
+  setup and slew, including hold, clock slew, gatesim, DRC, LVS and IR drop.
+- At the top, `signoff` passes 25 checks, among them DRC, LVS, routing,
+  equivalence, the match to the RTL, bench, coverage, gatesim, mutants,
+  clocks, power (75.2 mW at TT) and IR drop (1.46% against 1.9%).
+- The project's checks on the final databases, `make checks` and
+  `make signoff`.
 
 Open:
-- Partition sign-off misses (`signoff/pending`): setup -54.6 ps on the
-  configuration read-back path, hold -6.3 ps on scan-shift paths, clock slew
-  60.6 ps at TT on four pins (bar 60), signal slew over 0.32 ns on 354 pins
-  at SS, and gatesim, where the bench stops at its first edge on an assertion
-  of the top's delay line because the top's delayed core reset starts at a
-  random value. No repair has run on the routed partition yet.
-- The top's detailed route, finishing and sign-off. Its clock tree and
-  global route have run on views of the placed partition, with no overflow,
-  setup +41.1 ps on `clk` at SS, hold +5.0 ps at FF and the partitions'
-  registers within 4 ps of the top's mean at SS (run record "yola_cep clock
-  tree and global route"). It has not yet been built on the routed
-  partition's views.
-- The project's own checks on the final top (`make checks-top`): flat timing,
-  SRAM enables, power figures and the power-density map have run only on
-  placed or synthesized netlists (run record "Project checks on the placed
-  databases"). On the routed partition, scan shift, the four-state reset
-  check and the cell shares pass, and the clock-tree check finds one port
-  register (`cfg_wdata_q[11]`) 37.5 ps from the mean, over the plan's 30 ps.
-- Review finding B2: the hottest tiles lie in each partition's matcher
-  array, about 60 um west of the keep-out.
-- RTL freeze is not declared, and `make signoff` does not exist yet.
+- Partition (`signoff/pending`): setup -5.2 ps at 2 of 6,047 endpoints, in
+  the match array, and 2 pins over the 0.32 ns slew limit (0.409 ns), both
+  left by the second repair round's reroute. The partition's own clock-tree
+  check finds five port registers over the plan's 30 ps from the mean, worst
+  `cfg_wdata_q[11]` at 32.0 ps (sign-off's port-skew bar of 50 ps passes at
+  37.8 ps).
+- Top (`signoff/pending`): setup -17.0 ps at 5 endpoints from the delayed
+  core reset to the flow table's SRAM write data, hold -0.7 ps at FF at 2
+  endpoints into the same SRAMs, and 9 pins over the slew limit (0.364 ns).
+  The top's repair stage (`make yola_cep-eco`) is written but has not run.
+  The crossings check failed on the APB handshake, whose entries were added
+  after the run and pass alone. The levels check fails while the partition's
+  sign-off is not `SIGNOFF PASS`.
+- The top's tree feeds each partition's `clk` pin about 70 ps late: flat
+  timing across the hierarchy misses setup by 48.6 ps at SS, with the
+  partitions' port registers 56 to 70 ps after the top registers facing
+  them. The tree takes the partition's insertion as the middle of its view's
+  clock-tree paths, where its port registers sit later. Sign-off at the top
+  times the partition by its Liberty and does not see this.
+- Power: one packet every 8 cycles with groups 2 and 3 off draws 45.2% of
+  full load, over the 45% target.
+- Review finding B2: the densest tile (1.49 W/mm2) is the front end's at the
+  west edge, not beside the keep-out.
+- CI takes about 35 minutes, over the 20 minutes aimed at.
 
 ## Targets and results
 
@@ -74,23 +99,25 @@ Open:
 | throughput, new flows | at most 4.0 cycles per packet | 4.00 | bench run workload |
 | throughput, one flow | at most 4.0 cycles per packet | 4.00 | bench run same_flow |
 | report latency, queue empty | at most 20 cycles | 17 | bench run latency |
-| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 28,621 routed | cep_group-signoff-1 (47d68e3) |
-| top cells of its own | about 16,000, at most 32,000 | 13,724 placed | yola_cep-place-2 |
-| setup at SS, placed, ideal clocks | WNS no worse than -50 ps | partition +108.9 ps, top +43.6 ps | cep_group-place (f7fe079), yola_cep-place-2 |
-| setup and hold at SS and FF | met after routing | partition routed: setup -54.6 ps at SS, hold -6.3 ps at SS and -3.2 ps at FF (listed misses); top: not routed | cep_group-signoff-1 (47d68e3) |
-| clock slew at TT | at most 60 ps | partition 60.6 ps at 4 flops (listed miss), 23.8 ps at the banks | cep_group-signoff-1 (47d68e3) |
-| port registers from the mean clock arrival | within 30 ps (plan) | partition 37.5 ps at `cfg_wdata_q[11]` at SS (sign-off's own bar of 50 ps met) | cep_group-signoff-1 (47d68e3) |
-| partition utilization | 54% | 53.3% placed | cep_group-place (f7fe079) |
-| SLVT share | at most 32% of cells | partition 20.4% routed, top 21.4% placed | cep_group-signoff-1, yola_cep-place-2 |
+| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 29,518 placed after repair | partition |
+| top cells of its own | about 16,000, at most 32,000 | 18,706 after global-route repair | top |
+| setup at SS, routed | met | partition -5.2 ps (2 endpoints), top -17.0 ps (5 endpoints), flat -48.6 ps | partition, top, project checks |
+| hold at SS and FF, routed | met | partition +9.0 ps at FF, top -0.7 ps at FF (2 endpoints), flat -0.7 ps | partition, top, project checks |
+| signal slew at SS | at most 0.32 ns | partition 2 pins at 0.409 ns, top 9 pins at up to 0.364 ns | partition, top |
+| clock slew at TT | at most 60 ps | partition 49.3 ps | partition |
+| port registers from the mean clock arrival | within 30 ps (plan) | top 9.4 ps; partition 32.0 ps at `cfg_wdata_q[11]`; partitions 56 to 70 ps after the top's facing registers | project checks |
+| partition utilization | 54% | 53.3% placed, 56.8% after repair | cep_group-place (f7fe079), partition |
+| SLVT share | at most 32% of cells | partition 20.0%, top 15.6%, whole block 19.4% | project checks |
 | channels between partitions | at most 12 um | 10 um | yola_cep-place-2 |
-| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after placement | floorplan check on yola_cep-place-2 |
-| flops behind clock gates | at least 90% | partition 99.4% (routed), top 99.3% (synthesized) | cep_group-signoff-1, project checks on the placed databases |
-| SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met on the placed partition and synthesized top, workload and eighth runs | project checks on the placed databases |
-| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.14% VDD, 0.16% VSS, fed at its pins; top not run | cep_group-signoff-1 (47d68e3) |
-| idle power | at most 15% of full load | 6.6% (0.60 of 9.10 mW), estimate without parasitics | project checks on the placed databases |
-| one packet every 8 cycles, two groups off | at most 45% of full load | 38.5% (3.50 mW), estimate without parasitics | project checks on the placed databases |
-| coverage | 90% of lines and branches | 99.7% and 99.0% | signoff coverage (8e4bf31) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | signoff mutants (8e4bf31) |
+| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after detailed route (349,678 shapes checked) | top |
+| flops behind clock gates | at least 90% | 99.4% of the whole block | project checks |
+| SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met in the workload and eighth runs on the final netlists | project checks |
+| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.14% VDD, 0.16% VSS; top 0.96% VDD, 1.46% VSS, fed at its bumps | partition, top |
+| power at full load, TT | the reference of the next two rows | 34.07 mW (cells 21.00 mW, SRAMs 13.07 mW) | project checks |
+| idle power | at most 15% of full load | 10.5% (2.20 mW of cells) | project checks |
+| one packet every 8 cycles, two groups off | at most 45% of full load | 45.2% (listed miss) | project checks |
+| coverage | 90% of lines and branches | 100% and 100% at the partition, 99.7% and 99.0% at the top | partition, top |
+| mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20, top 30 of 30 and 17 of 20 | partition, top |
 
 ## Using the repository
 
@@ -104,9 +131,8 @@ coverage and mutants), takes the partition through synthesis, floorplan,
 power grid, scan and placement, holds the placed partition to the floorplan
 and scan targets, runs the scan-shift, four-state reset and cell-share checks
 on it, and runs `signoff run --early` on both levels. A clean run took about
-31 minutes, over the 20 minutes aimed at, mostly in mutants (13 minutes) and
-the partition's synthesis and placement. Other
-targets:
+35 minutes on 4 sign-off jobs, over the 20 minutes aimed at; CI now gives
+sign-off 8 jobs. Other targets:
 
 | target | what it does |
 |---|---|
@@ -114,13 +140,21 @@ targets:
 | `make unit` | the unit benches of the match datapath, the partition, the front end and the report path |
 | `make bench` | the `signoff` function checks of the top-level bench |
 | `make cep_group-place` | the partition through placement (`build/cep_group/place.odb`) |
-| `make yola_cep-place` | the top through placement, on the partition's abstract |
 | `make cep_group-check` | the floorplan and scan targets on the placed partition |
-| `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route (`ROUTE_ITERATIONS` passes at most), fill and GDS, then its hand-off views |
+| `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route, two repair rounds on the extracted layout (`make cep_group-eco`), fill and GDS, then its hand-off views |
 | `make cep_group-signoff` | `signoff` in full on the routed partition, into `build/signoff/cep_group` |
-| `make checks-group-placed` | the scan-shift, four-state reset and cell-share checks on the placed partition, as CI runs them |
-| `make checks` | the project's own checks on the newest database of each level |
-| `make script-tests` | shows each of those checks failing on a bad input (needs a placed top) |
+| `make yola_cep-final yola_cep-report` | the top on the routed partition's views, through clock tree, global and detailed route, fill and GDS with the partition's layout, then its timing in each mode |
+| `make yola_cep-eco` | the top's repair on its extracted layout, routed again in full (not yet run, and not in the finish chain) |
+| `make checks` | the project's own checks on the final databases of both levels (`make -k checks` runs every one) |
+| `make script-tests` | shows each of those checks failing on a bad input |
+| `make signoff` | both levels to GDS, `signoff` in full at each, then `make checks`; it goes on after a failure and fails at its end if any step did |
+
+With `GROUP_VIEW_SOURCE=placed`, the top is built on a model of the placed
+partition instead, without routing the partition first.
+
+Flow stages depend on content stamps of their sources (`build/stamps`), so a
+fresh checkout over an existing build reruns only the stages whose sources
+changed.
 
 Tools that the project needs: the `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in
