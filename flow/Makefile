@@ -18,6 +18,10 @@ ifneq ($(STAMPED),)
 $(info sources changed since the last build: $(STAMPED))
 endif
 
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line. DFFHQx4 has no scan twin, and
+# leaving it out maps every flop to DFFHQN, which the scan stage swaps for SDFH.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1)/orfs \
