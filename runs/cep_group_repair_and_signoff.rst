@@ -92,6 +92,16 @@ all 8 chains, the four-state reset check and the cell shares (SLVT 20.0%, gated 
 pass. The clock-tree check fails: five port registers lie over the plan's 30 ps from the mean,
 worst ``cfg_wdata_q[11]`` by 32.0 ps at FF.
 
+Fault in the second round
+-------------------------
+
+The second round ran with an empty dont-use list: the change that made stages depend on
+content stamps (commit c896304) dropped the list from the flow's Makefile, and it was restored
+in commit f9845a3. That round's 49 hold buffers are HB4xp67
+and two of its repeaters HB1xp67, from the family that the platform bars; the first round
+used none. Sign-off passed DRC, LVS and the rest with them, but the committed flow will
+now build this round with other cells.
+
 Not done
 --------
 

@@ -54,7 +54,8 @@ Closed:
   bars.
 - Constraints of both levels in the `func` and `shift` modes.
 - Both levels through scan, clock tree, global and detailed route (clean),
-  fill and GDS, from committed files. The partition's hand-off views
+  fill and GDS, with the two exceptions to building from committed files
+  listed under Open. The partition's hand-off views
   (abstract, netlist, SDC, Liberty and SPEF at SS, FF and TT) are written one
   corner a session, and the top is built on them.
 - The partition's repair on its extracted layout (`make cep_group-eco`, two
@@ -90,6 +91,13 @@ Open:
   full load, over the 45% target.
 - Review finding B2: the densest tile (1.49 W/mm2) is the front end's at the
   west edge, not beside the keep-out.
+- The partition's second repair round ran with an empty dont-use list
+  (a Makefile fault from commit c896304, mended in f9845a3), so its 49 hold
+  buffers are HB4xp67 and two repeaters HB1xp67, which the platform bars.
+  Sign-off passed with them, but the committed flow now builds that round
+  with other cells, and the partition's figures come from the earlier cells.
+- The frozen RTL (e12b753) changes the top's sources, so `make` rebuilds the
+  top from synthesis.
 - CI takes about 35 minutes, over the 20 minutes aimed at.
 
 ## Targets and results
