@@ -91,8 +91,9 @@ The project's checks
    * - SRAM enables
      - pass in the workload and eighth runs, and no SRAM enabled in 2,000 idle cycles
    * - power at TT
-     - fail: full load 34.07 mW (cells 21.00), idle 10.5% of it (2.20 mW of cells), one
-       packet every 8 cycles with groups 2 and 3 off 45.2%, over 45%
+     - fail: full load 34.07 mW (21.00 mW in standard cells), idle 10.5% of the cells'
+       figure (2.20 mW), one packet every 8 cycles with groups 2 and 3 off 45.2% (9.50 mW),
+       over 45%
    * - power density (finding B2)
      - fail: the densest tile, 1.49 W/mm2, is the front end's at the west edge, not beside
        the keep-out; the matcher arrays' tiles reach 1.02 to 1.08 W/mm2

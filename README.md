@@ -122,8 +122,8 @@ Open:
 | SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met in the workload and eighth runs on the final netlists | project checks |
 | static IR drop at peak | partition 0.5%, top 1.9% | partition 0.14% VDD, 0.16% VSS; top 0.96% VDD, 1.46% VSS, fed at its bumps | partition, top |
 | power at full load, TT | the reference of the next two rows | 34.07 mW (cells 21.00 mW, SRAMs 13.07 mW) | project checks |
-| idle power | at most 15% of full load | 10.5% (2.20 mW of cells) | project checks |
-| one packet every 8 cycles, two groups off | at most 45% of full load | 45.2% (listed miss) | project checks |
+| idle power | at most 15% of full load | 10.5% (2.20 of 21.00 mW of cells) | project checks |
+| one packet every 8 cycles, two groups off | at most 45% of full load | 45.2% (9.50 of 21.00 mW of cells, listed miss) | project checks |
 | coverage | 90% of lines and branches | 100% and 100% at the partition, 99.7% and 99.0% at the top | partition, top |
 | mutants | 85% of 30, 70% of 20 in control | partition 27 of 30 and 16 of 20, top 30 of 30 and 17 of 20 | partition, top |
 
