@@ -119,7 +119,13 @@ late. Sign-off at the top times the partition by its Liberty view and does not s
 Not done
 --------
 
-- The top's repair stage (``make yola_cep-eco``) has not run. It would take the setup, hold
-  and slew misses above.
+- The top's repair stage (``make yola_cep-eco``, commit f9845a3) ran once on this route after
+  the sign-off run, and is not in the finish chain. It changed 101 cells (84 hold buffers),
+  and its full reroute was clean in 47.5 minutes on 7 threads, keep-out included. On the
+  flow's extraction hold rose from -0.7 to +4.6 ps at FF, but slew got worse: 6 pins over
+  0.32 ns, worst 0.452 ns at ``place6367/A``, against 0.364 ns before. Setup in the ``func``
+  mode was not read out, because the flow's own report mixes in the scan-enable paths that
+  sign-off holds by case analysis. The slew repair must keep more margin, or run once more
+  after the reroute, before the stage joins the chain.
 - The top's tree should take the partition's latency from its port registers' mean arrival.
   That needs a rebuild from the clock tree, about two hours, and was not started.

@@ -77,7 +77,9 @@ Open:
 - Top (`signoff/pending`): setup -17.0 ps at 5 endpoints from the delayed
   core reset to the flow table's SRAM write data, hold -0.7 ps at FF at 2
   endpoints into the same SRAMs, and 9 pins over the slew limit (0.364 ns).
-  The top's repair stage (`make yola_cep-eco`) is written but has not run.
+  The top's repair stage (`make yola_cep-eco`) has run once, outside the
+  finish chain: it mended hold (+4.6 ps at FF) but left 6 pins over the slew
+  limit, worst 0.452 ns (run record "yola_cep on the routed partition").
   The crossings check failed on the APB handshake, whose entries were added
   after the run and pass alone. The levels check fails while the partition's
   sign-off is not `SIGNOFF PASS`.
@@ -98,7 +100,8 @@ Open:
   with other cells, and the partition's figures come from the earlier cells.
 - The frozen RTL (e12b753) changes the top's sources, so `make` rebuilds the
   top from synthesis.
-- CI takes about 35 minutes, over the 20 minutes aimed at.
+- CI took 27 minutes on a clean clone of commit f9845a3 with 8 sign-off
+  jobs, over the 20 minutes aimed at.
 
 ## Targets and results
 
@@ -138,9 +141,8 @@ benches, runs `signoff` on the top-level bench (lock, design, bench,
 coverage and mutants), takes the partition through synthesis, floorplan,
 power grid, scan and placement, holds the placed partition to the floorplan
 and scan targets, runs the scan-shift, four-state reset and cell-share checks
-on it, and runs `signoff run --early` on both levels. A clean run took about
-35 minutes on 4 sign-off jobs, over the 20 minutes aimed at; CI now gives
-sign-off 8 jobs. Other targets:
+on it, and runs `signoff run --early` on both levels. A clean run of commit
+f9845a3 took 27 minutes with 8 sign-off jobs, over the 20 minutes aimed at. Other targets:
 
 | target | what it does |
 |---|---|
@@ -152,7 +154,7 @@ sign-off 8 jobs. Other targets:
 | `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route, two repair rounds on the extracted layout (`make cep_group-eco`), fill and GDS, then its hand-off views |
 | `make cep_group-signoff` | `signoff` in full on the routed partition, into `build/signoff/cep_group` |
 | `make yola_cep-final yola_cep-report` | the top on the routed partition's views, through clock tree, global and detailed route, fill and GDS with the partition's layout, then its timing in each mode |
-| `make yola_cep-eco` | the top's repair on its extracted layout, routed again in full (not yet run, and not in the finish chain) |
+| `make yola_cep-eco` | the top's repair on its extracted layout, routed again in full (not in the finish chain) |
 | `make checks` | the project's own checks on the final databases of both levels (`make -k checks` runs every one) |
 | `make script-tests` | shows each of those checks failing on a bad input |
 | `make signoff` | both levels to GDS, `signoff` in full at each, then `make checks`; it goes on after a failure and fails at its end if any step did |
