@@ -85,7 +85,8 @@ cep_group-clean:
 
 # Clock tree, routing and finishing
 GROUP_FINAL = $(BUILD)/cep_group/final
-GROUP_VIEW_FILES = $(GROUP_FINAL)/cep_group.lef $(foreach corner,slow fast typ,$(GROUP_FINAL)/cep_group_$(corner).lib)
+GROUP_VIEW_FILES = $(GROUP_FINAL)/cep_group.lef \
+	$(foreach corner,slow fast typ,$(GROUP_FINAL)/cep_group_$(corner).lib $(GROUP_FINAL)/cep_group_$(corner).latency)
 
 .PHONY: cep_group-cts cep_group-grt cep_group-route cep_group-eco cep_group-final cep_group-views cep_group-report \
 	cep_group-signoff cep_group-final-image
@@ -109,24 +110,19 @@ ROUTE_ITERATIONS ?= 64
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/route.tcl)
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-# Repair on the extracted layout and route again, in two rounds
-# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers in the first round. Its full
-# reroute moves clock wires too, which left scan paths up to 12.6 ps short of hold at FF, so a second round
-# repairs the rerouted layout.
+# Repair on the extracted layout and route again
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers, and the repair keeps margins
+# for the full reroute that follows, so that one round serves.
 ECO_CLOCK_SLEW ?= 60
 
-cep_group-eco: $(BUILD)/cep_group/eco2.odb
+cep_group-eco: $(BUILD)/cep_group/eco.odb
 
 $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
 	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
-$(BUILD)/cep_group/eco2.odb: $(BUILD)/cep_group/eco.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
-	$(call stage_file,cep_group,cep_group/eco.tcl,eco2) ECO_STAGE=eco2 ECO_SOURCE=eco \
-		ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
-
 # Fill, the final database and the GDS
-$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco2.odb \
+$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
 		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl)
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 
@@ -187,9 +183,10 @@ $(GROUP_VIEWS)/cep_group_ports.v: $(call src,$(wildcard $(PROJECT_ROOT)/rtl/lib/
 ifeq ($(GROUP_VIEW_SOURCE),routed)
 # Copy only the views whose content changed, so that a partition rerun that leaves them as they were rebuilds
 # nothing at the top.
-$(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib &: $(GROUP_VIEW_FILES)
+$(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib \
+		$(GROUP_VIEWS)/cep_group_slow.latency $(GROUP_VIEWS)/cep_group_fast.latency &: $(GROUP_VIEW_FILES)
 	mkdir -p $(GROUP_VIEWS)
-	for view in cep_group.lef cep_group_slow.lib cep_group_fast.lib; do \
+	for view in cep_group.lef cep_group_slow.lib cep_group_fast.lib cep_group_slow.latency cep_group_fast.latency; do \
 		cmp -s $(GROUP_FINAL)/$$view $(GROUP_VIEWS)/$$view || cp $(GROUP_FINAL)/$$view $(GROUP_VIEWS)/$$view; \
 	done
 else
@@ -248,7 +245,8 @@ yola_cep-bumps: $(BUILD)/yola_cep/pdn.odb $(call src,$(PROJECT_ROOT)/flow/yola_c
 # Clock tree, routing and finishing
 TOP_FINAL = $(BUILD)/yola_cep/final
 TOP_CLOCKS = $(call src,$(PROJECT_ROOT)/flow/yola_cep/clocks.tcl) $(GROUP_VIEWS)/cep_group_slow.lib \
-	$(GROUP_VIEWS)/cep_group_fast.lib
+	$(GROUP_VIEWS)/cep_group_fast.lib $(if $(filter routed,$(GROUP_VIEW_SOURCE)),$(GROUP_VIEWS)/cep_group_slow.latency \
+	$(GROUP_VIEWS)/cep_group_fast.latency)
 
 .PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-final yola_cep-image yola_cep-report
 

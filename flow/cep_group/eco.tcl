@@ -54,11 +54,13 @@ foreach name [dict keys $leaves] {
 
 # Repair slew, setup and hold
 # Unchanged nets keep their extracted parasitics, and the repaired ones are estimated from placement. The
-# margins cover the full reroute below, and the hold margin also covers hold read flat at the top, a few ps
-# worse than on the partition alone.
+# margins cover the full reroute below in one round: with margins of 10% of slew, 5 ps of setup and 10 ps of
+# hold, a reroute left scan paths up to 12.6 ps short of hold at FF, a repeater chain at 0.409 ns against the
+# 0.32 ns limit and two paths 5.2 ps short of setup. The hold margin also covers hold read flat at the top, a few
+# ps worse than on the partition alone.
 global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100
+repair_design -slew_margin 25
+repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100
 
 # Legalize the new and resized cells only
 foreach inst [$block getInsts] {

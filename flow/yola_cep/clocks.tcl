@@ -214,10 +214,13 @@ proc feed_partitions {partitions port_net} {
   return $root
 }
 
-# Read a partition's internal clock latency at one corner from its timing view, in ps
-# The view gives the earliest and latest register's clock latency behind its clock pin, and their midpoint
-# stands for the mean. A view written before the partition's tree was built has ideal clocks inside, which
-# shows as an earliest latency of 0. Its timing arcs then count from the pin, and the latency is 0.
+# Read a partition's internal clock latency at one corner, in ps
+# It is the mean clock arrival of the partition's port registers, which its views stage writes beside each
+# timing view (NAME.latency beside NAME.lib). The view's earliest and latest clock-tree paths span every
+# register, and their midpoint lay about 70 ps short of the port registers' mean, so it is read only to tell a
+# built tree from ideal clocks. A view written before the partition's tree was built has ideal clocks inside,
+# which shows as an earliest latency of 0. Its timing arcs then count from the pin, and the latency is 0. A view
+# with a built tree and no latency file stops the stage.
 proc partition_latency {master pin corner} {
   set files [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
   foreach file $files {
@@ -249,8 +252,20 @@ proc partition_latency {master pin corner} {
         $master $corner $late]
       return 0.0
     }
-    puts [format "clocks: %s %s view, registers from %.1f to %.1f ps behind %s" $master $corner $early $late $pin]
-    return [expr {($early + $late) / 2}]
+    set latency_file [file rootname $file].latency
+    if {![file exists $latency_file]} {
+      error "clocks: $file has a built clock tree, and $latency_file is missing"
+    }
+    set channel [open $latency_file]
+    set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*(#|$)}]
+    close $channel
+    if {[llength $lines] != 1 || ![string is double -strict [string trim [lindex $lines 0]]]} {
+      error "clocks: $latency_file holds no single latency figure"
+    }
+    set latency [string trim [lindex $lines 0]]
+    puts [format "clocks: %s %s view, registers from %.1f to %.1f ps behind %s, port registers at %.1f ps" \
+      $master $corner $early $late $pin $latency]
+    return $latency
   }
   error "clocks: no Liberty view of $master at $corner"
 }
