@@ -161,3 +161,14 @@ names its record.
      - 0 (deck passed)
      - 18,706 own cells, 65.9% utilization
      - yola_cep_route_and_signoff
+   * - cep_group-eco-one-round
+     - cep_group
+     - 446a8e5
+     - one repair round, GDS and views
+     - +4.5
+     - 0
+     - +3.1 (FF)
+     - 0 tiles
+     - clean (router)
+     - 
+     - cep_group_one_round_repair

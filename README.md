@@ -27,6 +27,14 @@ database and GDS, and `signoff` has run on each in full. Neither ends in
 `SIGNOFF PASS`, and every miss stands in `signoff/pending` or in the open
 list below.
 
+A rebuild of the partition from an empty build folder with the flow of
+commit 446a8e5 (one repair round, and the port registers' latency written
+beside each timing view) reached GDS and views with setup +4.5 ps and hold
++3.1 ps at FF on the flow's extraction (run record "cep_group rebuilt from a
+clean build folder, with one repair round"). Its sign-off run and the top's
+rebuild on its views had not ended at this commit, so the tables below still
+give the earlier runs.
+
 The figures below come from these runs unless a row names another:
 
 - partition: run record "cep_group repair on the routed layout and second
@@ -58,8 +66,9 @@ Closed:
   listed under Open. The partition's hand-off views
   (abstract, netlist, SDC, Liberty and SPEF at SS, FF and TT) are written one
   corner a session, and the top is built on them.
-- The partition's repair on its extracted layout (`make cep_group-eco`, two
-  rounds, each routed again in full). Its sign-off passes every check but
+- The partition's repair on its extracted layout (`make cep_group-eco`, now
+  one round with wider margins, routed again in full; the figures below come
+  from the earlier two-round build). Its sign-off passes every check but
   setup and slew, including hold, clock slew, gatesim, DRC, LVS and IR drop.
 - At the top, `signoff` passes 25 checks, among them DRC, LVS, routing,
   equivalence, the match to the RTL, bench, coverage, gatesim, mutants,
@@ -83,6 +92,11 @@ Open:
   The crossings check failed on the APB handshake, whose entries were added
   after the run and pass alone. The levels check fails while the partition's
   sign-off is not `SIGNOFF PASS`.
+- The top's tree now takes each partition's latency from the port
+  registers' mean, written by the partition's views stage (418.2 ps at SS
+  against the 395.1 ps midpoint used before); this closes only about 23 ps
+  of the gap below, whose other cause is not yet found, and the top has not
+  been rebuilt with it.
 - The top's tree feeds each partition's `clk` pin about 70 ps late: flat
   timing across the hierarchy misses setup by 48.6 ps at SS, with the
   partitions' port registers 56 to 70 ps after the top registers facing
@@ -100,8 +114,8 @@ Open:
   with other cells, and the partition's figures come from the earlier cells.
 - The frozen RTL (e12b753) changes the top's sources, so `make` rebuilds the
   top from synthesis.
-- CI took 27 minutes on a clean clone of commit f9845a3 with 8 sign-off
-  jobs, over the 20 minutes aimed at.
+- CI took 30 minutes on a clean clone of commit 446a8e5 with 8 sign-off
+  jobs (alongside a partition repair run), over the 20 minutes aimed at.
 
 ## Targets and results
 
