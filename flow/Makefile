@@ -274,7 +274,7 @@ $(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT
 
 # Fill, the final database and the GDS with the routed partition's layout
 # The partition's GDS is never made from here, and the stage stops when it is missing.
-$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/route.odb \
+$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/eco.odb \
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl) $(wildcard $(GROUP_FINAL)/final.gds)
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
 

@@ -44,12 +44,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew, load, setup and hold
 # Unchanged nets keep their extracted parasitics, and the repaired ones are estimated from placement. The scan
-# enable's tree stays out of repair, as in global route, because sign-off holds it constant.
+# enable's tree stays out of repair, as in global route, because sign-off holds it constant. The margins cover the
+# full reroute below, as in the partition: with 10% of slew, 5 ps of setup and 10 ps of hold, the reroute left 6
+# pins over the slew limit, worst 0.452 ns against 0.32 ns.
 set scan_nets [lmap net [tree_nets [[$block findBTerm scan_en] getNet]] {sta::find_net [$net getName]}]
 set_dont_touch $scan_nets
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100
 unset_dont_touch $scan_nets
 
 # Legalize the new and resized cells only

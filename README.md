@@ -165,10 +165,9 @@ f9845a3 took 27 minutes with 8 sign-off jobs, over the 20 minutes aimed at. Othe
 | `make bench` | the `signoff` function checks of the top-level bench |
 | `make cep_group-place` | the partition through placement (`build/cep_group/place.odb`) |
 | `make cep_group-check` | the floorplan and scan targets on the placed partition |
-| `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route, two repair rounds on the extracted layout (`make cep_group-eco`), fill and GDS, then its hand-off views |
+| `make cep_group-final cep_group-views` | the partition through clock tree, global and detailed route, one repair round on the extracted layout (`make cep_group-eco`, routed again in full), fill and GDS, then its hand-off views |
 | `make cep_group-signoff` | `signoff` in full on the routed partition, into `build/signoff/cep_group` |
-| `make yola_cep-final yola_cep-report` | the top on the routed partition's views, through clock tree, global and detailed route, fill and GDS with the partition's layout, then its timing in each mode |
-| `make yola_cep-eco` | the top's repair on its extracted layout, routed again in full (not in the finish chain) |
+| `make yola_cep-final yola_cep-report` | the top on the routed partition's views, through clock tree, global and detailed route, repair on its extracted layout (`make yola_cep-eco`, routed again in full), fill and GDS with the partition's layout, then its timing in each mode |
 | `make checks` | the project's own checks on the final databases of both levels (`make -k checks` runs every one) |
 | `make script-tests` | shows each of those checks failing on a bad input |
 | `make signoff` | both levels to GDS, `signoff` in full at each, then `make checks`; it goes on after a failure and fails at its end if any step did |
