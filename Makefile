@@ -8,6 +8,7 @@ include flow/Makefile
 .PHONY: ci model-test vectors unit bench early lint-cases
 
 # Continuous integration: the test command of the README
+# Its steps are independent but for the placed partition, so make -j runs the benches beside the flow.
 ci: model-test unit bench cep_group-check checks-group-placed early
 
 # Check the reference model and the committed vectors
@@ -60,7 +61,7 @@ TOP_CHECKS = scan reset_x cells sram_enables power power_density flat_timing clo
 checks: checks-group checks-top
 
 # The checks that a placed partition can take, which CI runs
-checks-group-placed:
+checks-group-placed: $(CHECK_GROUP_PLACED)
 	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
 	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
 	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
