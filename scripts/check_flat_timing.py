@@ -129,7 +129,7 @@ def main(check):
         if len(fields) != 3:
             raise gl.CheckError(f"cannot read the arrival line '{line}'")
         sets[fields[0]].append(float(fields[2]))
-    for name in sorted(key for key in sets if not key.startswith("top_")):
+    for name in sorted(key for key in sets if not re.match(r"(top|driver|entry)_", key)):
         own, facing = sets[name], sets.get(f"top_{name}", [])
         if not own or not facing:
             raise gl.CheckError(f"no port registers found for {name}")
@@ -139,6 +139,13 @@ def main(check):
         check.say(f"{name}: {len(own)} port registers, insertion {own_mean:.1f} ps, skew {max(own) - min(own):.1f} ps; "
                   f"top's {len(facing)} facing registers, insertion {facing_mean:.1f} ps, "
                   f"skew {max(facing) - min(facing):.1f} ps")
+
+        # Split the insertion at the partition's clock pin
+        driver, entry = sets.get(f"driver_{name}"), sets.get(f"entry_{name}")
+        if not driver or not entry:
+            raise gl.CheckError(f"no clock arrival found at {name}'s clk pin")
+        check.say(f"{name}: clk driven at {max(driver):.1f} ps, first cells reached at {min(entry):.1f} to "
+                  f"{max(entry):.1f} ps, port registers {own_mean - max(entry):.1f} ps behind the latest")
         if abs(own_mean - facing_mean) > MEAN_ARRIVAL_LIMIT_PS:
             problems.append(f"{name}'s mean arrival is {own_mean - facing_mean:+.1f} ps from the top's")
     if problems:

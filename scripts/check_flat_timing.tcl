@@ -94,6 +94,11 @@ foreach instance $partitions {
   write_arrivals $out $instance [clock_pins [get_fanin -to $data_outputs -startpoints_only -flat]]
   write_arrivals $out top_$instance [clock_pins [get_fanin -to $data_inputs -startpoints_only -flat]]
   write_arrivals $out top_$instance [clock_pins [get_fanout -from $data_outputs -endpoints_only -flat]]
+
+  # Note where the clock enters the partition, at its driver and at its first cells
+  write_arrivals $out driver_$instance \
+    [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/clk]] -filter "direction == output"]
+  write_arrivals $out entry_$instance [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input"]
 }
 close $out
 puts "flat: done"
