@@ -504,9 +504,60 @@ proc level_gates {root} {
     [dict size $groups] [dict get $targets slow] [dict get $targets fast] $total]
 }
 
-# Bring the partitions' registers level with the top's mean
+# List the clock pins of the top's registers that face the partitions
+# These launch into a partition's data inputs or capture from its outputs, so every path across a partition's
+# edge runs between them and its port registers. The clock, scan_en and the scan chains are left out.
+proc facing_register_pins {partitions} {
+  set inputs {}
+  set outputs {}
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [regexp {^(clk|scan_en|scan_in|scan_out)} [[$iterm getMTerm] getName]]} continue
+      if {[$iterm isInputSignal]} {
+        lappend inputs [timing_pin $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs [timing_pin $iterm]
+      }
+    }
+  }
+  set found [dict create]
+  set ends [concat [get_fanin -to $inputs -startpoints_only -flat -trace_arcs timing] \
+    [get_fanout -from $outputs -endpoints_only -flat -trace_arcs timing]]
+  foreach pin $ends {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] [timing_pin $clock]
+    }
+  }
+  if {![dict size $found]} {
+    error "clocks: no top register faces the partitions"
+  }
+  return [dict values $found]
+}
+
+# Measure how far the partitions' registers lie from the registers facing them, at each corner, in ps
+proc facing_offsets {pins latencies facing} {
+  sta::worst_slack_cmd max
+  set offsets [dict create]
+  foreach corner {slow fast} {
+    set own 0.0
+    foreach pin $pins {
+      set own [expr {$own + [clock_arrival $pin $corner] / [llength $pins]}]
+    }
+    set mean 0.0
+    foreach pin $facing {
+      set mean [expr {$mean + [clock_arrival $pin $corner] / [llength $facing]}]
+    }
+    dict set offsets $corner [expr {$own + [dict get $latencies $corner] - $mean}]
+  }
+  return $offsets
+}
+
+# Bring the partitions' registers level with the top's registers that face them
 # Each pin is first delayed to the latest of the others. Buffers then go ahead of the register tree's root while
-# the partitions lie late, and ahead of the partitions' branch while they lie early.
+# the partitions lie late, and ahead of the partitions' branch while they lie early. The facing registers are
+# the target, rather than the mean of every register, because every path across a partition's edge ends on one.
 proc balance_partitions {partitions latencies tree_root branch_root} {
   set pins [lmap inst $partitions {timing_pin [$inst findITerm clk]}]
   estimate_parasitics -placement
@@ -516,17 +567,40 @@ proc balance_partitions {partitions latencies tree_root branch_root} {
     set kept [level $buffer [$buffer getName]_delay [list pin_offsets $pin $others]]
     puts "clocks: $kept buffers ahead of [$inst getName]'s clock pin"
   }
-  set offsets [mean_offsets $pins $latencies]
-  if {[dict get $offsets slow] > 0} {
-    set kept [level $tree_root clkbuf_trunk [list mean_offsets $pins $latencies]]
+  set facing [facing_register_pins $partitions]
+  set measure [list facing_offsets $pins $latencies $facing]
+  if {[dict get [{*}$measure] slow] > 0} {
+    set kept [level $tree_root clkbuf_trunk $measure]
     puts "clocks: $kept buffers ahead of the register tree"
   } else {
-    set kept [level $branch_root clkbuf_partitions_delay [list mean_offsets $pins $latencies]]
+    set kept [level $branch_root clkbuf_partitions_delay $measure]
     puts "clocks: $kept buffers ahead of the partitions' branch"
   }
-  set offsets [mean_offsets $pins $latencies]
-  puts "clocks: partitions' registers [format_offsets $offsets] from the mean"
+  set offsets [{*}$measure]
+  puts "clocks: partitions' registers [format_offsets $offsets] from the [llength $facing] registers facing them"
   return $offsets
+}
+
+# Delay the partitions' branch again on the routed layout
+# Routing slows the register tree more than the branch, whose repeaters drive long straight wires: at global
+# route the registers' mean was 34 ps later than on placement, and the partitions' pins 11 ps. Buffers go ahead
+# of the branch's root until the partitions are level again. Partitions that lie late are left, and reported.
+proc rebalance_partitions {partitions latencies} {
+  set block [ord::get_db_block]
+  set branch_root [$block findInst clkbuf_partitions_0]
+  if {$branch_root eq "NULL"} {
+    error "clocks: the partitions' branch has no root buffer clkbuf_partitions_0"
+  }
+  set pins [lmap inst $partitions {timing_pin [$inst findITerm clk]}]
+  set facing [facing_register_pins $partitions]
+  set measure [list facing_offsets $pins $latencies $facing]
+  set before [{*}$measure]
+  set kept 0
+  if {[dict get $before slow] < 0} {
+    set kept [level $branch_root clkbuf_partitions_eco $measure]
+  }
+  puts "clocks: partitions' registers [format_offsets $before] from the [llength $facing] registers facing them,\
+    [format_offsets [{*}$measure]] behind $kept more buffers"
 }
 
 # List the clock pins of the top's registers on port paths
@@ -588,6 +662,7 @@ proc report_clock_tree {label partitions latencies} {
   if {![llength $ports]} {
     error "clocks: no port registers found"
   }
+  set facing [facing_register_pins $partitions]
 
   # Report each clock at each corner
   set worst 0.0
@@ -624,6 +699,12 @@ proc report_clock_tree {label partitions latencies} {
       puts [format "clocks: %s %s %s clk pin at %.1f ps, its registers %+.1f ps from the mean" $label $corner \
         [$inst getName] $arrival $offset]
     }
+    set facing_mean 0.0
+    foreach pin $facing {
+      set facing_mean [expr {$facing_mean + [clock_arrival $pin $corner] / [llength $facing]}]
+    }
+    puts [format "clocks: %s %s, %d registers facing the partitions at %.1f ps, %+.1f ps from the mean" $label \
+      $corner [llength $facing] $facing_mean [expr {$facing_mean - $mean}]]
     set offsets [lmap pin $macros {expr {[clock_arrival $pin $corner] - $mean}}]
     foreach pin $macros offset $offsets {
       puts $file [format "%s clk sram %s %+.1f" $corner [get_full_name $pin] $offset]

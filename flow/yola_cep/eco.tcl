@@ -42,14 +42,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew, load, setup and hold
-# Unchanged nets keep their extracted parasitics, and the repaired ones are estimated from placement. The scan
-# enable's tree stays out of repair, as in global route, because sign-off holds it constant. The margins cover the
-# full reroute below, as in the partition: with 10% of slew, 5 ps of setup and 10 ps of hold, the reroute left 6
-# pins over the slew limit, worst 0.452 ns against 0.32 ns.
+# Keep the scan enable's tree out of repair
+# As in global route, because sign-off holds it constant.
 set scan_nets [lmap net [tree_nets [[$block findBTerm scan_en] getNet]] {sta::find_net [$net getName]}]
 set_dont_touch $scan_nets
 global_route -start_incremental
+
+# Level the partitions with the registers facing them
+rebalance_partitions $partitions $latencies
+
+# Repair slew, load, setup and hold
+# Unchanged nets keep their extracted parasitics, and the repaired ones are estimated from placement. The
+# margins cover the full reroute below, as in the partition: with 10% of slew, 5 ps of setup and 10 ps of hold,
+# the reroute left 6 pins over the slew limit, worst 0.452 ns against 0.32 ns.
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100
 unset_dont_touch $scan_nets
