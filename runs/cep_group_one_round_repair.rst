@@ -50,5 +50,36 @@ driving cell; most of flat timing's 56 to 70 ps gap therefore has another cause,
 found. The top's reader of the figure was seen to stop on a missing file and on a file
 without a single figure.
 
-Not done: the partition's sign-off run on this database had not ended when this record was
-written, and the top has not been rebuilt on these views.
+Second rebuild and sign-off
+---------------------------
+
+The build folder was empty again at the next session, on a replaced machine of the same kind.
+The same flow files, built again from synthesis with ``make cep_group-views FLOW_THREADS=12``,
+gave exactly the figures above (setup -58.8 ps routed, 2,913 cells changed by the repair,
++4.5 ps after it, port registers at 418.2 ps), in 1 hour 36 minutes from synthesis to the
+views: placement 8 minutes, clock tree 10, global route 10, detailed route 26, repair and
+reroute 34, finish and views 8.
+
+``make cep_group-signoff SIGNOFF_THREADS=5`` then ran every check in 21 minutes, beside the
+top's flow. It ended ``SIGNOFF FAIL`` with 25 checks passed, and every failing item was stale:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 735 s
+           fail pending/slew/*: nothing fails under the pending row cep_group:electrical:slew/*: remove the row
+   FAIL  slack        36 of 37 items passed, 736 s
+           fail pending/setup/func/SS: nothing fails under the pending row cep_group:slack:setup/func/SS: remove the row
+   FAIL  record       26 of 27 items passed, 0 s
+           fail cell_area_um2: 4007.7, recorded as 3870.8 (within 77.4)
+
+The setup and slew rows of the two-round build were taken out of ``signoff/pending``, and the
+run was repeated with ``signoff run signoff/cep_group.toml --record -j 5`` (27 minutes), because
+the 2,614 hold buffers add 3.5% to the cell area:
+
+.. code-block:: text
+
+   SIGNOFF PASS cep_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +4.5 ps, hold +3.1 ps, 12,184 timed endpoints, cell area 4,007.7 um2,
+power 11.05 mW at TT, gatesim 24 of 24, DRC on 36 of the die's 144 windows, and the same seven
+surviving mutants as before (three of 30 in all logic, four of 20 in control).

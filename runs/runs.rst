@@ -172,3 +172,14 @@ names its record.
      - clean (router)
      - 
      - cep_group_one_round_repair
+   * - cep_group-signoff-3
+     - cep_group
+     - flow 446a8e5, sign-off at 43c4883 with its two stale pending rows removed
+     - clean rebuild to views, full sign-off with ``--record``: ``SIGNOFF PASS``
+     - +4.5
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 (deck passed)
+     - 4,007.7 cell area
+     - cep_group_one_round_repair

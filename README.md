@@ -22,28 +22,24 @@ table (`doc/design_review.rst`). Run records are in `runs/`.
 
 The design is at full size: four `cep_group` partitions of about 29,500
 placed cells and eight state banks each, a top of about 18,700 cells of its
-own, and 42 SRAMs. **It is not signed off.** Both levels have a routed
-database and GDS, and `signoff` has run on each in full. Neither ends in
-`SIGNOFF PASS`, and every miss stands in `signoff/pending` or in the open
-list below.
-
-A rebuild of the partition from an empty build folder with the flow of
-commit 446a8e5 (one repair round, and the port registers' latency written
-beside each timing view) reached GDS and views with setup +4.5 ps and hold
-+3.1 ps at FF on the flow's extraction (run record "cep_group rebuilt from a
-clean build folder, with one repair round"). Its sign-off run and the top's
-rebuild on its views had not ended at this commit, so the tables below still
-give the earlier runs.
+own, and 42 SRAMs. **It is not signed off.** The partition is: rebuilt from
+an empty build folder with the flow of commit 446a8e5, its `signoff` run
+ends `SIGNOFF PASS` with 27 checks passed (setup +4.5 ps, hold +3.1 ps,
+DRC and LVS clean). The top has a routed database and GDS from an earlier
+flow, and its `signoff` run in full ends `SIGNOFF FAIL`; every miss stands
+in `signoff/pending` or in the open list below.
 
 The figures below come from these runs unless a row names another:
 
-- partition: run record "cep_group repair on the routed layout and second
-  sign-off run" (flow of commit 1cebb85, `signoff` at commit 09925fa, its
-  pending rows checked again at 7a2dd4f);
+- partition: run record "cep_group rebuilt from a clean build folder, with
+  one repair round", section "Second rebuild and sign-off" (flow of commit
+  446a8e5, `signoff` with `--record` at the commit that removed its last
+  two pending rows);
 - top: run record "yola_cep on the routed partition: detailed route, GDS and
   first sign-off run" (flow of commit 14fa2f9, RTL of 83ff415, `signoff` at
-  7a2dd4f);
-- project checks: `make -k checks` on those two final databases.
+  7a2dd4f), built on the partition's views of commit 1cebb85;
+- project checks: `make -k checks` on the final databases of 1cebb85 and
+  14fa2f9.
 
 RTL freeze is declared at commit e12b753. Its last two RTL changes touch only
 the assertions of the delay line and the flow table, which now wait for the
@@ -77,12 +73,11 @@ Closed:
   `make signoff`.
 
 Open:
-- Partition (`signoff/pending`): setup -5.2 ps at 2 of 6,047 endpoints, in
-  the match array, and 2 pins over the 0.32 ns slew limit (0.409 ns), both
-  left by the second repair round's reroute. The partition's own clock-tree
-  check finds five port registers over the plan's 30 ps from the mean, worst
-  `cfg_wdata_q[11]` at 32.0 ps (sign-off's port-skew bar of 50 ps passes at
-  37.8 ps).
+- Partition: its own clock-tree check found five port registers over the
+  plan's 30 ps from the mean in the earlier two-round build, worst
+  `cfg_wdata_q[11]` at 32.0 ps; the flow puts the rebuilt partition's worst
+  at 24.7 ps, and the check has not yet run on it. The repair's 20 ps hold
+  margin costs 2,614 hold buffers.
 - Top (`signoff/pending`): setup -17.0 ps at 5 endpoints from the delayed
   core reset to the flow table's SRAM write data, hold -0.7 ps at FF at 2
   endpoints into the same SRAMs, and 9 pins over the slew limit (0.364 ns).
@@ -126,18 +121,18 @@ Open:
 | report latency, queue empty | at most 20 cycles | 17 | bench run latency |
 | partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 29,518 placed after repair | partition |
 | top cells of its own | about 16,000, at most 32,000 | 18,706 after global-route repair | top |
-| setup at SS, routed | met | partition -5.2 ps (2 endpoints), top -17.0 ps (5 endpoints), flat -48.6 ps | partition, top, project checks |
-| hold at SS and FF, routed | met | partition +9.0 ps at FF, top -0.7 ps at FF (2 endpoints), flat -0.7 ps | partition, top, project checks |
-| signal slew at SS | at most 0.32 ns | partition 2 pins at 0.409 ns, top 9 pins at up to 0.364 ns | partition, top |
-| clock slew at TT | at most 60 ps | partition 49.3 ps | partition |
+| setup at SS, routed | met | partition +4.5 ps, top -17.0 ps (5 endpoints), flat -48.6 ps | partition, top, project checks |
+| hold at SS and FF, routed | met | partition +3.1 ps at FF, top -0.7 ps at FF (2 endpoints), flat -0.7 ps | partition, top, project checks |
+| signal slew at SS | at most 0.32 ns | partition met, top 9 pins at up to 0.364 ns | partition, top |
+| clock slew at TT | at most 60 ps | partition 53.4 ps | partition |
 | port registers from the mean clock arrival | within 30 ps (plan) | top 9.4 ps; partition 32.0 ps at `cfg_wdata_q[11]`; partitions 56 to 70 ps after the top's facing registers | project checks |
-| partition utilization | 54% | 53.3% placed, 56.8% after repair | cep_group-place (f7fe079), partition |
+| partition utilization | 54% | 53.3% placed, 58.0% after repair | cep_group-place (f7fe079), partition |
 | SLVT share | at most 32% of cells | partition 20.0%, top 15.6%, whole block 19.4% | project checks |
 | channels between partitions | at most 12 um | 10 um | yola_cep-place-2 |
 | keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after detailed route (349,678 shapes checked) | top |
 | flops behind clock gates | at least 90% | 99.4% of the whole block | project checks |
 | SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met in the workload and eighth runs on the final netlists | project checks |
-| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.14% VDD, 0.16% VSS; top 0.96% VDD, 1.46% VSS, fed at its bumps | partition, top |
+| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.16%; top 0.96% VDD, 1.46% VSS, fed at its bumps | partition, top |
 | power at full load, TT | the reference of the next two rows | 34.07 mW (cells 21.00 mW, SRAMs 13.07 mW) | project checks |
 | idle power | at most 15% of full load | 10.5% (2.20 of 21.00 mW of cells) | project checks |
 | one packet every 8 cycles, two groups off | at most 45% of full load | 45.2% (9.50 of 21.00 mW of cells, listed miss) | project checks |
