@@ -1014,6 +1014,67 @@ def matcher_sweep(run):
                 run.send(flow.frame(payload, identification=rng.randrange(1 << 16), pad=0))
 
 
+# Gap bytes fit class 6 alone, which no position of a span rule uses
+SPAN_GAP_CLASS = 1 << 6
+SPAN_ROUNDS = 3
+
+
+def span_rule(rng, gap_position):
+    """Return a rule with an active gap whose bytes can never fit a position."""
+    rule = SweepRule(rng, rng.randrange(gap_position + 2, 13), gap_position, True)
+    rule.masks = [1 << rng.randrange(6) for _ in range(12)]
+    rule.gap_mask = SPAN_GAP_CLASS
+    return rule
+
+
+def span_packets(rng, alphabet, rule):
+    """Return payloads whose gap fills the rest of the head's beat and at least one whole beat more."""
+    payloads = []
+    for lane in range(16):
+        gap_length = 31 - lane + rng.randrange(17)
+        payloads.append(sweep_payload(rng, [(rule.run(alphabet, gap_length), rule.split, lane)]))
+
+    # Break the gap inside its whole beat
+    for _ in range(4):
+        lane = rng.randrange(16)
+        gap_length = 31 - lane + rng.randrange(17)
+        broken = 15 - lane + rng.randrange(16)
+        run = rule.run(alphabet, gap_length, gap_break=broken)
+        payloads.append(sweep_payload(rng, [(run, rule.split, lane)]))
+    return payloads
+
+
+def gap_span_sweep(run):
+    """Test every matcher with gaps that span whole beats, from every gap position.
+
+    The automata and classes stay as the matcher sweep left them. Every
+    matcher is turned off first, so the slot under test decides the event.
+    """
+    rng = run.random
+    alphabet = Alphabet(rng, SWEEP_CLASSES)
+
+    # Turn every matcher off
+    run.wait()
+    for g in range(4):
+        for m in range(NUM_MATCHERS):
+            run.write(GROUP_WINDOW + 0x200 * g + match_offset(m), 0)
+
+    # Place each gap position in each slot
+    flows = [Flow(0x0A300000 | rng.randrange(1 << 16), 0xC0A80400 | rng.randrange(256), PROTOCOL_TEST)
+             for _ in range(6)]
+    for slot in reversed(range(NUM_MATCHERS)):
+        for round_number in range(SPAN_ROUNDS):
+            run.mark("span_slot%d_round%d" % (slot, round_number))
+            run.wait()
+            rules = [span_rule(rng, (4 * round_number + g) % 11) for g in range(4)]
+            for g, rule in enumerate(rules):
+                for offset, value in rule.writes(slot):
+                    run.write(GROUP_WINDOW + 0x200 * g + offset, value)
+            for rule in rules:
+                for payload in span_packets(rng, alphabet, rule):
+                    run.send(rng.choice(flows).frame(payload, identification=rng.randrange(1 << 16), pad=0))
+
+
 GAP_ALPHABET = b"ABCDabcdxyz019."
 
 
@@ -1076,6 +1137,10 @@ def run_gaps():
 
     # Sweep every matcher
     matcher_sweep(run)
+    run.counters()
+
+    # Span whole beats with gaps
+    gap_span_sweep(run)
     run.counters()
     return run
 

@@ -38,3 +38,33 @@ Three control survivors remain, and none of them can change a port:
   enabled in an idle cycle, which the project's SRAM enable check judges from
   the macro pins of the netlist. That check was not run on this mutant, and
   the bench cannot see the macro pins.
+
+Mutants in the partition
+------------------------
+
+The partition's run mutates ``dut.u_group0`` under the same bench. The sign-off run of the
+clean rebuild (run record "cep_group rebuilt from a clean build folder, with one repair
+round") caught 27 of 30, and 16 of 20 in control logic. One survivor, matcher 1's
+``pass_span[18]`` in ``cep_matcher.sv`` line 145 inverted, showed that no gap filled a whole
+beat after gap position 8. The gaps run now adds rules whose gap spans the rest of the head's
+beat and at least one whole beat more, from every gap position in every matcher slot, with
+near misses broken inside the gap. ``signoff run signoff/cep_group.toml --only
+lock,design,bench,mutants`` then caught 28 of 30, and 16 of 20 in control logic, and the
+mutant fails the gaps run with 10 report mismatches.
+
+Six survivors remain. The bench may not reach inside the design, and none of them changes a
+pin of the top:
+
+- ``cep_clock_gate.sv`` line 10, the clock of one rule register's gate inverted: the same
+  value is written half a cycle earlier, and the order between a rule write and a packet is
+  left free by the interface.
+- ``cep_group.sv`` line 195, bit 26 of ``cfg_rdata``'s reset value: the top reads
+  ``cfg_rdata`` only in the third cycle after ``cfg_valid``, when the partition has loaded
+  it from the register file.
+- ``cep_group.sv`` line 194, ``grp_valid`` stuck at 0: the top leaves the partition's
+  ``group_valid`` output unread.
+- ``cep_state_store.sv`` line 55, ``cep_group_clocking.sv`` lines 101 and 140: clock-gate
+  enables held open, which cost power and change no value.
+
+A bench of the partition alone, at its own pins, would see the second and third, and checks
+of the gate enables while the partition idles would see the last three. Neither exists yet.

@@ -8,8 +8,8 @@ import unittest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from cep_group_model import RuleGroup, class_offset, match_offset
-from gen_cases import (SWEEP_CLASSES, SWEEP_FILLER, SWEEP_PAYLOAD_AT, SWEEP_ROUNDS, Alphabet, sweep_payload,
-                       sweep_rule)
+from gen_cases import (SWEEP_CLASSES, SWEEP_FILLER, SWEEP_PAYLOAD_AT, SWEEP_ROUNDS, Alphabet, span_rule,
+                       sweep_payload, sweep_rule)
 
 
 def group_with(rule):
@@ -81,6 +81,20 @@ class SweepTest(unittest.TestCase):
             run = rule.run(alphabet, gap_length, gap_break=rng.randrange(gap_length))
             misses += group.event(filler + run + filler) is None
         self.assertGreater(misses, 150)
+
+    def test_span_gaps_hit_and_stop(self):
+        print("sweep: span rules hit across gaps of 16 to 47 bytes, and a filler byte inside the gap stops them")
+        rng = random.Random(4)
+        alphabet = Alphabet(rng, SWEEP_CLASSES)
+        filler = bytes([SWEEP_FILLER])
+        for trial in range(66):
+            rule = span_rule(rng, trial % 11)
+            group = group_with(rule)
+            gap_length = rng.randrange(16, 48)
+            self.assertEqual(group.event(filler + rule.run(alphabet, gap_length) + filler), 0)
+            run = bytearray(rule.run(alphabet, gap_length))
+            run[rule.split + 1 + rng.randrange(gap_length)] = SWEEP_FILLER
+            self.assertIsNone(group.event(filler + bytes(run) + filler))
 
 if __name__ == "__main__":
     unittest.main()
