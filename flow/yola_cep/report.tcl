@@ -23,6 +23,27 @@ foreach corner {slow fast} {
 # Time one mode on the extracted parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+
+# Hold the scan muxes and clock gates apart in shift
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which left 5,185 endpoints
+# behind the gates untimed. Sign-off times them, so this report holds the flops' scan enables at 1 and the gates'
+# test enables at 0, through which the clock passes with the same delay.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  set gate_enables {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+      lappend scan_enables [timing_pin [$inst findITerm SE]]
+    } elseif {[regexp {^ICG} $master]} {
+      lappend gate_enables [timing_pin [$inst findITerm SE]]
+    }
+  }
+  set_case_analysis 1 $scan_enables
+  set_case_analysis 0 $gate_enables
+  puts "report: scan enables of [llength $scan_enables] flops at 1, test enables of [llength $gate_enables] gates at 0"
+}
 check_constraints
 set partitions {}
 foreach inst [$block getInsts] {
