@@ -248,7 +248,8 @@ TOP_CLOCKS = $(call src,$(PROJECT_ROOT)/flow/yola_cep/clocks.tcl) $(GROUP_VIEWS)
 	$(GROUP_VIEWS)/cep_group_fast.lib $(if $(filter routed,$(GROUP_VIEW_SOURCE)),$(GROUP_VIEWS)/cep_group_slow.latency \
 	$(GROUP_VIEWS)/cep_group_fast.latency)
 
-.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-final yola_cep-image yola_cep-report
+.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-final yola_cep-image yola_cep-final-image \
+	yola_cep-report
 
 yola_cep-cts: $(BUILD)/yola_cep/cts.odb
 yola_cep-grt: $(BUILD)/yola_cep/grt.odb
@@ -278,9 +279,13 @@ $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/eco.odb \
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl) $(wildcard $(GROUP_FINAL)/final.gds)
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
 
-# Layout picture of the routed top
+# Layout pictures of the routed and the final top
 yola_cep-image: $(BUILD)/yola_cep/route.odb
 	$(call stage_file,yola_cep,common/image.tcl,image) STAGE=route QT_QPA_PLATFORM=offscreen
+
+yola_cep-final-image: $(TOP_FINAL)/final.odb
+	$(call stage_file,yola_cep,common/image.tcl,image_final) STAGE=final/final IMAGE_RESOLUTION=0.3 \
+		QT_QPA_PLATFORM=offscreen
 
 # Timing of the final database in each mode, on its extracted parasitics
 yola_cep-report: $(TOP_FINAL)/final.odb $(TOP_CLOCKS) $(call src,$(PROJECT_ROOT)/flow/yola_cep/report.tcl)
