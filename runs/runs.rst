@@ -183,3 +183,14 @@ names its record.
      - 0 (deck passed)
      - 4,007.7 cell area
      - cep_group_one_round_repair
+   * - yola_cep-facing-1
+     - yola_cep
+     - flow 43c4883, report 963aa48, sign-off at 5bc93a7
+     - clean rebuild on the signed-off partition, repair, GDS, full sign-off with ``--record``: ``SIGNOFF OPEN`` (4 slew pins pending)
+     - +2.7
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0 (deck passed)
+     - 2,684 cell area, 66.1% utilization
+     - yola_cep_facing_registers

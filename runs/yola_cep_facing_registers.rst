@@ -151,3 +151,10 @@ its input buffers or a view whose pin load covers the wire inside.
 
 The eighth-load figure rose from 45.2% to 46.2% with this build. The breakdown by cell kind
 was not read.
+
+The repeated run, ``signoff run signoff/yola_cep.toml --record -j 10`` with the pending rows
+above, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN yola_cep (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
