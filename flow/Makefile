@@ -34,7 +34,9 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-GROUP_COMMON = $(call src,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/cep_group/config.mk \
+# The procedures that write views serve only the view stages, which name them.
+STAGE_COMMON = $(filter-out $(PROJECT_ROOT)/flow/common/pin_loads.tcl,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
+GROUP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/cep_group/config.mk \
 	$(PROJECT_ROOT)/constraints/cep_group.sdc)
 
 .PHONY: cep_group-synth cep_group-floorplan cep_group-pdn cep_group-place cep_group-timing cep_group-image \
@@ -110,16 +112,17 @@ ROUTE_ITERATIONS ?= 64
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/route.tcl)
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-# Repair on the extracted layout and route again
-# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers, and the repair keeps margins
-# for the full reroute that follows, so that one round serves.
+# Repair on the extracted layout and route the changes again
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. Each round routes only the
+# changed nets, so the margins cover only the placement estimates of those nets.
 ECO_CLOCK_SLEW ?= 60
+GROUP_ECO = ECO_ROUNDS=3 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 
 $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
 	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(GROUP_ECO)
 
 # Fill, the final database and the GDS
 $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
@@ -145,7 +148,7 @@ cep_group-signoff: $(GROUP_FINAL)/final.gds $(GROUP_VIEW_FILES)
 
 # Top level
 TOP_RESULTS = $(BUILD)/yola_cep/orfs/results/asap7/yola_cep/base
-TOP_COMMON = $(call src,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(PROJECT_ROOT)/flow/yola_cep/config.mk \
+TOP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/yola_cep/config.mk \
 	$(PROJECT_ROOT)/constraints/yola_cep.sdc)
 GROUP_VIEWS = $(BUILD)/yola_cep/group
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -266,12 +269,14 @@ $(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(call src,$(PROJECT_ROOT
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl)
 	$(call stage,yola_cep,route)
 
-# Repair on the extracted layout and route again
+# Repair on the extracted layout and route the changes again
+TOP_ECO = ECO_ROUNDS=3 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
+
 yola_cep-eco: $(BUILD)/yola_cep/eco.odb
 
 $(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/eco.tcl) \
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl)
-	$(call stage,yola_cep,eco)
+	$(call stage,yola_cep,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ECO)
 
 # Fill, the final database and the GDS with the routed partition's layout
 # The partition's GDS is never made from here, and the stage stops when it is missing.

@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
 
 read_db $build_dir/place.odb
@@ -62,10 +64,16 @@ estimate_parasitics -placement
 report_port_registers cts_tree
 report_stage_timing cts_tree
 
+# Reorder the chains by clock leaf
+# Stitched by place alone, neighbours in a chain often hung on different leaves, and 2,000 of the 2,450 chains
+# of hold buffers in the partition's earlier build sat on shift paths.
+reorder_chains $::env(SCAN_CHAINS) fast
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 # Hold keeps 5 ps in hand, because flat timing across the top reads hold inside a partition 4 to 6 ps worse.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 global_connect
 
 # Legalize

@@ -50,6 +50,30 @@ global_connect
 # buffers were added.
 global_placement -timing_driven -routability_driven -density 0.5
 claim_region_cells
+
+# Move the port buffers to their pins
+# Each port's buffer sits at its pin, and the net between them is kept out of repair, so that repeaters and
+# hold buffers go behind the buffer. A hold buffer placed on a broadcast pin's net, 352 ps of wire inside the
+# partition, saw a 1,045 ps slew in flat timing, while the view showed only the pin's capacitance. Scan ports are
+# left alone, because scan insertion connects its flops to their nets.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set inset [expr {round(0.5 * $dbu)}]
+set port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[string match scan_* [$term getName]]} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set box [$term getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $inst setLocation $x $y
+  set_dont_touch [sta::find_net [$net getName]]
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers moved to their pins"
 report_cell_mix
 save_stage place_global
 

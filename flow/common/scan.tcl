@@ -177,3 +177,164 @@ proc remove_dead_driver {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Find the next flop of a chain on a net
+# Repair may have put buffers between a flop's QN and the next flop's SI, so the search goes through buffers.
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return $inst
+      }
+      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Remove buffers that drive nothing
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# Reorder each chain by clock leaf
+# Once the tree is built, the flops of one leaf buffer follow each other in their chain, so that most shift paths
+# launch and capture on the same leaf and need no hold buffer. The leaves are then chained greedily from the
+# scan input: the next leaf is the one nearest the last, where each ps by which its clock arrives later than the
+# last leaf's, beyond a few ps that the flop's own delay covers, counts as one um more. Flops keep their order
+# within a leaf.
+proc reorder_chains {chain_count corner {first_chain 0} {last_exclude {}}} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set allowance 5.0
+
+  # Time the tree, then plan every chain before any is changed
+  sta::worst_slack -max -corner $corner
+  set plans {}
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set out_driver [net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {$out_driver eq ""} {
+      error "scan: scan_out\[$chain\] has no driver"
+    }
+    set tail [[$out_driver getInst] findITerm A]
+    if {$tail eq "NULL"} {
+      error "scan: scan_out\[$chain\] is not driven by a buffer"
+    }
+
+    # Walk the chain
+    set insts {}
+    set net [$in_term getNet]
+    while {[set inst [scan_successor $net]] ne ""} {
+      lappend insts $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $insts] < 2} {
+      error "scan: chain $chain has [llength $insts] flops"
+    }
+
+    # Group the flops by leaf, with each leaf's centre and clock arrival
+    set members [dict create]
+    foreach inst $insts {
+      dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set leaves {}
+    dict for {leaf flops} $members {
+      set x 0.0
+      set y 0.0
+      set arrival 0.0
+      foreach inst $flops {
+        lassign [$inst getLocation] left bottom
+        set x [expr {$x + $left / $dbu}]
+        set y [expr {$y + $bottom / $dbu}]
+        set arrival [expr {$arrival + [clock_arrival [get_pins [$inst getName]/CLK] $corner]}]
+      }
+      set count [llength $flops]
+      lappend leaves [list [expr {$x / $count}] [expr {$y / $count}] [expr {$arrival / $count}] $flops]
+    }
+
+    # Chain the leaves
+    set box [$in_term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set arrival 1e9
+    set order {}
+    while {[llength $leaves]} {
+      set best -1
+      set best_cost 1e12
+      set index 0
+      foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y leaf_arrival
+        set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + max(0.0, $leaf_arrival - $arrival - $allowance)}]
+        if {$cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+        incr index
+      }
+      lassign [lindex $leaves $best] x y arrival flops
+      lappend order {*}$flops
+      set leaves [lreplace $leaves $best $best]
+    }
+    set end [lindex $order end]
+    foreach pattern $last_exclude {
+      if {[string match $pattern [$end getName]]} {
+        set order [linsert [lrange $order 0 end-1] end-1 $end]
+        break
+      }
+    }
+    lappend plans [list $chain [[[lindex $insts 0] findITerm SI] getNet] $order $tail [dict size $members]]
+  }
+
+  # Stitch the chains again
+  # The first flop takes the net that the old first flop's SI was on, which keeps any port buffer ahead of it.
+  set links 0
+  set leaf_links 0
+  foreach plan $plans {
+    lassign $plan chain net order tail leaf_count
+    set previous ""
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      if {$previous ne "" && [[[$previous findITerm CLK] getNet] getName] eq [[[$inst findITerm CLK] getNet] getName]} {
+        incr leaf_links
+      }
+      incr links
+      set previous $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+    puts "scan: chain $chain reordered over $leaf_count leaves"
+  }
+  set removed [remove_dead_buffers]
+  puts [format "scan: %d of %d shift links within one leaf, %d buffers left without loads removed" $leaf_links \
+    $links $removed]
+}
