@@ -7,9 +7,9 @@ floorplan and the clock tree. Each row below is a case that broke the plan
 as it then stood. The Yola-CEP specification describes the design with each
 fix in place, and no requirement was eased. Rows O1 to O5 concern ordinary
 operation, L1 to L5 limits, errors and mode changes, and B1 and B2 the
-budgets. R1 and R2 come from a second pass over the amended clocking and
-reset scheme. The last column names what you run to see that the fault stays
-fixed.
+budgets. R1 to R4 come from a second pass over the amended clocking and
+reset scheme, and R4 found the plan already correct. The last column names
+what you run to see that the fault stays fixed.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,27 @@ fixed.
        asynchronous and the delayed reset.
      - bench run resets, partition unit bench (tests/unit/group), four-state
        reset check
+   * - R3
+     - ``pkt_tvalid`` falls for 40 cycles before a frame's third beat, which
+       completes the key. Beats passed on at the cadence at which they
+       arrived put the first two on the broadcast long before the lookup, so
+       ``bc_first`` carried no valid flow index. A 36-byte frame, dropped
+       only when its third beat shows its length, had already started a
+       packet in every enabled group.
+     - high
+     - The first two beats carry headers alone and are not passed on as they
+       arrive. Once the flow is known, two empty beats take their place
+       ahead of the third, so a pause only delays the frame, and a frame
+       under 38 bytes sends no beat.
+     - bench run short, tests/model
+   * - R4
+     - A new flow's first packet has an event that takes a ``START`` state
+       of an automaton straight to an accepting state. A ``fresh`` packet
+       selects zero in place of its stored state, so an advance from the
+       stored state alone would leave no state active, and the packet would
+       not report.
+     - high
+     - None needed. The active states are the stored state ORed with
+       ``START`` at every step, the first included, so a ``fresh`` packet
+       starts from ``START``.
+     - bench run flows, tests/model

@@ -52,7 +52,10 @@ top handles a frame in these steps.
        ages of the other ways.
    * - 6 onward
      - The delay line passes the beats, each with its flow index, to the
-       broadcast register at the cadence at which they arrived.
+       broadcast register. The two header beats wait until the flow is
+       known and then go out as empty beats ahead of the third, so idle
+       cycles between a frame's first beats are dropped (Yola-CEP interface,
+       Partition ports).
 
 The flow table holds 512 sets of four ways in eight 256x128 macros
 (``cep_sram_256x128``). Bit 8 of the set index selects the half (macros 0 to

@@ -389,6 +389,11 @@ def run_flows():
     run.mark("state_banks")
     flow_state(run)
     run.counters()
+
+    # Complete automata from START on new flows
+    run.mark("start_mask")
+    start_mask(run)
+    run.counters()
     return run
 
 
@@ -468,6 +473,71 @@ def flow_state(run):
             for flow in flows:
                 event = rng.randrange(NUM_MATCHERS) if rng.random() < 0.85 else None
                 run.send(flow.frame(payload(event), identification=rng.randrange(1 << 16)))
+
+
+def start_rules(g):
+    """Automaton a follows event (a + g) mod NUM_MATCHERS, so that every event completes one in some group.
+
+    Automata 0, 2 and 3 reach ACCEPT in one step from a START bit, in the low
+    half, from the high half and across the halves. Automaton 1 needs a
+    stored state as well and completes on the second step.
+    """
+    rules = Rules()
+    for r, value in enumerate(STATE_BYTES[:NUM_MATCHERS]):
+        rules.byte_class(r, value, value)
+    for m in range(NUM_MATCHERS):
+        rules.matcher(m, [1 << m])
+    shapes = [(0x01, 0x02, {0: 0x02}),
+              (0x01, 0x04, {0: 0x02, 1: 0x04}),
+              (0x81, 0x40, {0: 0x02, 7: 0x40}),
+              (0x10, 0x01, {4: 0x01})]
+    for a, (start, accept, steps) in enumerate(shapes):
+        event = (a + g) % NUM_MATCHERS
+        rules.automaton(a, start, accept, {(event, state): mask for state, mask in steps.items()})
+    return rules
+
+
+def start_mask(run):
+    """Give new flows a first packet whose event takes START to an accept state.
+
+    Half of the new flows take the ways of flows that have stored state, so a
+    fresh packet that started from the stored state could change a report.
+    """
+    rng = run.random
+    run.wait()
+    setup(run, {g: start_rules(g) for g in range(4)}, enable=0xF)
+
+    def payload(event):
+        data = bytearray(STATE_FILLER * rng.randrange(4, 14))
+        if event is not None:
+            data[rng.randrange(len(data))] = STATE_BYTES[event]
+        return bytes(data)
+
+    # Leave state in the ways of two sets
+    table = run.engine.table
+    free = [s for s in range(512) if all(key is None for key in table.keys[s])]
+    sets = rng.sample(free, 2)
+    old = keys_in_set(rng, sets[0], 4) + keys_in_set(rng, sets[1], 4)
+    for flow in old:
+        for _ in range(2):
+            run.send(flow.frame(payload(rng.randrange(NUM_MATCHERS))))
+
+    # Open flows on the old ways and on empty ones
+    new = keys_in_set(rng, sets[0], 4) + keys_in_set(rng, sets[1], 4) + distinct_flows(rng, 8)
+    for n, flow in enumerate(new):
+        report = run.send(flow.frame(payload(n % NUM_MATCHERS)))
+        expect(report is not None, "a new flow's first packet did not complete from START")
+
+    # Follow with a second event, then with none
+    for flow in new:
+        run.send(flow.frame(payload(rng.randrange(NUM_MATCHERS))))
+        run.send(flow.frame(payload(None)))
+
+    # Open flows without an event first
+    for flow in distinct_flows(rng, 5):
+        run.send(flow.frame(payload(None)))
+        report = run.send(flow.frame(payload(rng.randrange(NUM_MATCHERS))))
+        expect(report is not None, "a flow's first event did not complete from START")
 
 
 # Payload boundaries
@@ -964,6 +1034,20 @@ def gap_pairs(rng, alphabet, rule):
     return payloads
 
 
+def sweep_flows(rng, source, destination):
+    """Return six flows of the test protocol, which has no L4 header."""
+    return [Flow(source | rng.randrange(1 << 16), destination | rng.randrange(256), PROTOCOL_TEST) for _ in range(6)]
+
+
+def slot_rounds(run, name, rounds):
+    """Yield each matcher slot, the last first, with each of its rounds, at a named point and with the engine idle."""
+    for slot in reversed(range(NUM_MATCHERS)):
+        for round_number in range(rounds):
+            run.mark("%s_slot%d_round%d" % (name, slot, round_number))
+            run.wait()
+            yield slot, round_number
+
+
 def matcher_sweep(run):
     """Test every matcher of every group with rules of all lengths and gap places.
 
@@ -990,28 +1074,24 @@ def matcher_sweep(run):
                 run.write(base + succ_offset(a, e, False), 0x02 if (e + 1) >> a & 1 else 0x00)
 
     # Load one rule a group into the slot under test and send its packets
-    flows = [Flow(0x0A200000 | rng.randrange(1 << 16), 0xC0A80300 | rng.randrange(256), PROTOCOL_TEST)
-             for _ in range(6)]
-    for slot in reversed(range(NUM_MATCHERS)):
-        for round_number in range(SWEEP_ROUNDS):
-            run.mark("sweep_slot%d_round%d" % (slot, round_number))
-            run.wait()
-            shared = round_number == SWEEP_ROUNDS - 1
-            if shared:
-                rules = [sweep_rule(rng, round_number, slot, 0)] * 4
-            else:
-                rules = [sweep_rule(rng, round_number, slot, g) for g in range(4)]
-            for g, rule in enumerate(rules):
-                for offset, value in rule.writes(slot):
-                    run.write(GROUP_WINDOW + 0x200 * g + offset, value)
-            payloads = []
-            for rule in rules[:1] if shared else rules:
-                payloads += sweep_packets(rng, alphabet, rule)
-            if shared:
-                payloads += gap_pairs(rng, alphabet, rules[0])
-            for payload in payloads:
-                flow = rng.choice(flows)
-                run.send(flow.frame(payload, identification=rng.randrange(1 << 16), pad=0))
+    flows = sweep_flows(rng, 0x0A200000, 0xC0A80300)
+    for slot, round_number in slot_rounds(run, "sweep", SWEEP_ROUNDS):
+        shared = round_number == SWEEP_ROUNDS - 1
+        if shared:
+            rules = [sweep_rule(rng, round_number, slot, 0)] * 4
+        else:
+            rules = [sweep_rule(rng, round_number, slot, g) for g in range(4)]
+        for g, rule in enumerate(rules):
+            for offset, value in rule.writes(slot):
+                run.write(GROUP_WINDOW + 0x200 * g + offset, value)
+        payloads = []
+        for rule in rules[:1] if shared else rules:
+            payloads += sweep_packets(rng, alphabet, rule)
+        if shared:
+            payloads += gap_pairs(rng, alphabet, rules[0])
+        for payload in payloads:
+            flow = rng.choice(flows)
+            run.send(flow.frame(payload, identification=rng.randrange(1 << 16), pad=0))
 
 
 # Gap bytes fit class 6 alone, which no position of a span rule uses
@@ -1060,19 +1140,15 @@ def gap_span_sweep(run):
             run.write(GROUP_WINDOW + 0x200 * g + match_offset(m), 0)
 
     # Place each gap position in each slot
-    flows = [Flow(0x0A300000 | rng.randrange(1 << 16), 0xC0A80400 | rng.randrange(256), PROTOCOL_TEST)
-             for _ in range(6)]
-    for slot in reversed(range(NUM_MATCHERS)):
-        for round_number in range(SPAN_ROUNDS):
-            run.mark("span_slot%d_round%d" % (slot, round_number))
-            run.wait()
-            rules = [span_rule(rng, (4 * round_number + g) % 11) for g in range(4)]
-            for g, rule in enumerate(rules):
-                for offset, value in rule.writes(slot):
-                    run.write(GROUP_WINDOW + 0x200 * g + offset, value)
-            for rule in rules:
-                for payload in span_packets(rng, alphabet, rule):
-                    run.send(rng.choice(flows).frame(payload, identification=rng.randrange(1 << 16), pad=0))
+    flows = sweep_flows(rng, 0x0A300000, 0xC0A80400)
+    for slot, round_number in slot_rounds(run, "span", SPAN_ROUNDS):
+        rules = [span_rule(rng, (4 * round_number + g) % 11) for g in range(4)]
+        for g, rule in enumerate(rules):
+            for offset, value in rule.writes(slot):
+                run.write(GROUP_WINDOW + 0x200 * g + offset, value)
+        for rule in rules:
+            for payload in span_packets(rng, alphabet, rule):
+                run.send(rng.choice(flows).frame(payload, identification=rng.randrange(1 << 16), pad=0))
 
 
 GAP_ALPHABET = b"ABCDabcdxyz019."
@@ -1259,6 +1335,31 @@ def run_short():
         expect(report is None, "non-IPv4 frame gave a report")
         run.send(same.frame(random_bytes(rng, 20, DIGITS)))
     run.counters()
+
+    # Pause for 40 cycles before the third beat
+    run.mark("short_third_beat_pause")
+    pause = {2: 40}
+    for i in range(8):
+        size = rng.choice((38, 44, 48, 64, 100, 200))
+        flow = same if i % 2 else rng.choice(other)
+        if size <= 48:
+            data = short_ipv4(flow, size)
+        else:
+            data = flow.frame(random_bytes(rng, size - 42, UPPER + b"."), length=size)
+        run.send(data, gaps=pause)
+    run.counters()
+
+    # Drop a 36-byte frame of a new flow, then open the flow
+    opened = run.engine.counters[NEW_FLOWS]
+    fresh = random_flow(rng, PROTOCOL_UDP)
+    run.send(fresh.frame(b"", length=36, pad=0), gaps=pause)
+    run.counters()
+    report = run.send(fresh.frame(random_bytes(rng, 22, UPPER + b"."), length=64), gaps=pause)
+    expect(report is not None, "the flow after the dropped frame gave no report")
+    for _ in range(3):
+        run.send(same.frame(random_bytes(rng, 22, UPPER + b"."), length=64), gaps=pause)
+    run.counters()
+    expect(run.engine.counters[NEW_FLOWS] == opened + 1, "the 36-byte frame was looked up")
     return run
 
 

@@ -8,6 +8,8 @@ import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
+import yola_cep_model
+from cep_group_model import AUTO_BASE, NUM_AUTOMATA
 from yola_cep_model import Engine
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")
@@ -24,8 +26,11 @@ SYNTAX = {
 }
 
 
-def replay(lines):
-    """Run a vector file through a fresh model; return the mismatches."""
+def replay(lines, changes=None):
+    """Run a vector file through a fresh model; return the mismatches.
+
+    changes maps a named point to a function that alters the model there.
+    """
     engine = Engine()
     expected = []
     produced = []
@@ -72,6 +77,8 @@ def replay(lines):
             engine.wait()
         elif command == "E":
             expected.append(int(fields[0], 16))
+        elif command == "S" and changes and fields[0] in changes:
+            changes[fields[0]](engine)
         elif command == "D":
             errors.append("line %d: beat outside a frame" % number)
     if expected != produced:
@@ -101,6 +108,36 @@ class CasesTest(unittest.TestCase):
         index = next(i for i, line in enumerate(lines) if line.startswith("E "))
         lines[index] = "E %016x" % (int(lines[index][2:], 16) ^ 1 << 48)
         self.assertTrue(replay(lines))
+
+    def test_short_frame_after_pause_needs_drop(self):
+        print("cases: a model that keeps 36-byte frames fails the short run after its third-beat pause")
+        with open(os.path.join(CASES, "short.vec")) as handle:
+            lines = handle.read().splitlines()
+        minimum = yola_cep_model.MIN_FRAME_BYTES
+
+        def keep_short_frames(engine):
+            yola_cep_model.MIN_FRAME_BYTES = 36
+
+        try:
+            errors = replay(lines, {"short_third_beat_pause": keep_short_frames})
+        finally:
+            yola_cep_model.MIN_FRAME_BYTES = minimum
+        self.assertTrue(errors)
+
+    def test_start_mask_needs_start(self):
+        print("cases: a model without START in the active states fails the flows run from its start_mask point")
+        with open(os.path.join(CASES, "flows.vec")) as handle:
+            lines = handle.read().splitlines()
+
+        # Clear START where the automata read it
+        def drop_start(engine):
+            for group in engine.groups:
+                def register(offset, original=group.register):
+                    value = original(offset)
+                    return value & ~0xFF if AUTO_BASE <= offset < AUTO_BASE + 4 * NUM_AUTOMATA else value
+                group.register = register
+
+        self.assertTrue(replay(lines, {"start_mask": drop_start}))
 
 
 if __name__ == "__main__":
