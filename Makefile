@@ -4,6 +4,7 @@ SIGNOFF_THREADS ?= 4
 PYTHON ?= python3
 
 include flow/Makefile
+include flow/handoff.mk
 
 .PHONY: ci model-test vectors unit bench early lint-cases
 
