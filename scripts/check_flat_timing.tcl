@@ -1,10 +1,15 @@
 # Flat timing across the hierarchy
 
-# Read the corner's cells and both levels' netlists
+# Read the corner's cells and the top's netlist, with the partition as its netlist or as its view
+set view [expr {[info exists ::env(FLAT_VIEW)] && $::env(FLAT_VIEW) ne ""}]
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
 }
-read_verilog $::env(FLAT_GROUP)
+if {$view} {
+  read_liberty $::env(FLAT_VIEW)
+} else {
+  read_verilog $::env(FLAT_GROUP)
+}
 read_verilog $::env(FLAT_TOP)
 link_design yola_cep
 
@@ -20,14 +25,92 @@ set partitions [lsort [lmap cell [get_cells -filter "ref_name == cep_group" *] {
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
 }
-if {$::env(FLAT_GROUP_SPEF) ne ""} {
+if {!$view && $::env(FLAT_GROUP_SPEF) ne ""} {
   foreach instance $partitions {
     read_spef -path $instance $::env(FLAT_GROUP_SPEF)
   }
 }
 
-# List the drivers that the parasitics leave out
 set prefix $::env(FLAT_OUT)
+
+# List the leaf pins and top-level ports that share a net with a pin
+proc connected_pins {pin} {
+  set pins {}
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_leaf] || [$other is_top_level_port]} {
+      lappend pins $other
+    }
+  }
+  $iterator finish
+  return $pins
+}
+
+proc inside {pin instances} {
+  set name [get_full_name $pin]
+  foreach instance $instances {
+    if {[string first $instance/ $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_cell {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  return [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+# Count the loads, sum their pin capacitances and find the worst slew among them
+proc load_figures {loads} {
+  set slew 0.0
+  set worst -
+  set capacitance 0.0
+  foreach load $loads {
+    if {![$load is_top_level_port]} {
+      set capacitance [expr {$capacitance + [get_property [$load liberty_port] capacitance]}]
+    }
+    set pin_slew [get_property $load slew_max]
+    if {$worst eq "-" || $pin_slew > $slew} {
+      set slew $pin_slew
+      set worst [get_full_name $load]
+    }
+  }
+  return [list [llength $loads] $capacitance $slew $worst]
+}
+
+# Write each partition pin as the view shows it to the top, and stop
+# An input's slew is read at the view's pin, an output's at its loads in the top.
+if {$view} {
+  set out [open $prefix.view_pins w]
+  foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+      set direction [get_property $pin direction]
+      set capacitance [get_property [$pin liberty_port] capacitance]
+      if {$direction eq "input"} {
+        set slew [get_property $pin slew_max]
+        set worst [get_full_name $pin]
+      } else {
+        set loads {}
+        foreach other [connected_pins $pin] {
+          if {[$other is_load] && ![inside $other $partitions]} {
+            lappend loads $other
+          }
+        }
+        lassign [load_figures $loads] _ _ slew worst
+      }
+      puts $out "$direction [get_full_name $pin] $capacitance $slew $worst"
+    }
+  }
+  close $out
+  puts "flat: done"
+  exit
+}
+
+# List the drivers that the parasitics leave out
 report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
 
 # Report the worst setup and hold paths
@@ -99,6 +182,34 @@ foreach instance $partitions {
   write_arrivals $out driver_$instance \
     [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/clk]] -filter "direction == output"]
   write_arrivals $out entry_$instance [get_pins -quiet -of_objects [get_nets $instance/clk] -filter "direction == input"]
+}
+close $out
+
+# Write each partition pin's driver, the loads inside the partition and the worst slew at its loads in the flat net
+# An output's slew is read at its loads in the top, leaving out those inside other partitions.
+set out [open $prefix.flat_pins w]
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    set direction [get_property $pin direction]
+    set drivers {}
+    set own {}
+    set top {}
+    foreach other [connected_pins $pin] {
+      if {[$other is_driver]} {
+        lappend drivers $other
+      } elseif {[$other is_load] && [inside $other [list $instance]]} {
+        lappend own $other
+      } elseif {[$other is_load] && ![inside $other $partitions]} {
+        lappend top $other
+      }
+    }
+    set driver [expr {[llength $drivers] == 1 ? [driver_cell [lindex $drivers 0]] : "-"}]
+    lassign [load_figures $own] count capacitance slew worst
+    if {$direction ne "input"} {
+      lassign [load_figures $top] count _ slew worst
+    }
+    puts $out "$direction [get_full_name $pin] $driver [llength $drivers] $capacitance $count $slew $worst"
+  }
 }
 close $out
 puts "flat: done"
