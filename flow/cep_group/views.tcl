@@ -70,6 +70,22 @@ puts [format "views: %d port registers at %.1f ps behind clk on average at %s" [
 write_timing_model -library_name cep_group_$corner $final_dir/cep_group_$corner.lib
 puts "views: wrote cep_group_$corner.lib and cep_group_$corner.spef"
 
+# Limit the slew at every input of the view
+# The model gives an input one setup and one hold figure, whatever its slew, and no slew limit, so the top's
+# repair never saw the 1,044 ps at a broadcast pin that flat timing found. Each input gets the kit's 320 ps.
+set view $final_dir/cep_group_$corner.lib
+set channel [open $view]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views: $view is not in ps"
+}
+set limited [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : 320;" text]
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "views: $limited inputs limited to a 320 ps slew"
+
 # Write the abstract
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/cep_group.lef

@@ -98,6 +98,22 @@ expect_fail flat_parasitics "unannotated drivers in func at SS" \
   python3 "$scripts/check_flat_timing.py" --netlist "$here/flat_top.v" --group "$here/flat_group.v" \
     --sdc "$here/flat.sdc" --modes func --top-spef "SS=$work/flat_top.spef" --top-spef "FF=$work/flat_top.spef" \
     --group-spef "SS=$work/flat_group.spef" --group-spef "FF=$work/flat_group.spef" --work "$work"
+
+# Divide each pin capacitance in a copy of the partition's slow view by ten
+echo "run.sh: writing a copy of the partition's slow view with a tenth of each pin's capacitance"
+group_dir=$(dirname "${group_db:-missing}")
+top_spef=${TOP_SPEF:-$root/build/yola_cep/reports/final_func.spef}
+awk '$1 == "capacitance" && $2 == ":" {
+  value = $3
+  sub(/;$/, "", value)
+  sub(/capacitance : .*/, sprintf("capacitance : %.4f;", value / 10))
+}
+{ print }' "$group_dir/cep_group_slow.lib" >"$work/cep_group_slow_tenth.lib"
+expect_fail flat_view_load "over the load bound in func at SS" \
+  python3 "$scripts/check_flat_timing.py" --netlist "${top_db:-missing top database}" --group "${group_db:-missing}" \
+    --modes func --top-spef "SS=$top_spef" --top-spef "FF=$top_spef" \
+    --group-spef "SS=$group_dir/cep_group_slow.spef" --group-spef "FF=$group_dir/cep_group_fast.spef" \
+    --view "SS=$work/cep_group_slow_tenth.lib" --work "$work/flat_view"
 expect_fail missing_input "is missing or empty" \
   python3 "$scripts/check_cells.py" --top cep_group --netlist "$work/no_such_netlist.v" --work "$work"
 
