@@ -19,6 +19,7 @@ model-test:
 # Write the test vectors again from the model
 vectors:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) tests/group_bench/make_vectors.py
 
 # Run the unit benches of the RTL
 unit:
@@ -30,7 +31,7 @@ unit:
 # Run the top-level bench, coverage and mutants under sign-off
 bench:
 	signoff run signoff/yola_cep.toml --only lock,design,bench,coverage,mutants --out build/ci/yola_cep -j $(SIGNOFF_THREADS)
-	signoff run signoff/cep_group.toml --only lock,design --out build/ci/cep_group -j $(SIGNOFF_THREADS)
+	signoff run signoff/cep_group.toml --only lock,design,coverage --out build/ci/cep_group -j $(SIGNOFF_THREADS)
 
 # Hold each level's constraints to its limits before routing
 early: $(BUILD)/cep_group/place.odb $(BUILD)/yola_cep/synth/1_2_yosys.v

@@ -52,19 +52,128 @@ near misses broken inside the gap. ``signoff run signoff/cep_group.toml --only
 lock,design,bench,mutants`` then caught 28 of 30, and 16 of 20 in control logic, and the
 mutant fails the gaps run with 10 report mismatches.
 
-Six survivors remain. The bench may not reach inside the design, and none of them changes a
-pin of the top:
+Six survivors remained under the top-level bench, and none of them changes a pin of the top.
+Two change only the partition's own outputs: bit 26 of ``cfg_rdata``'s reset value
+(``cep_group.sv`` line 195) and ``grp_valid`` stuck at 0 (line 194). Three hold a clock gate
+open (``cep_state_store.sv`` line 55, ``cep_group_clocking.sv`` lines 101 and 140). The last
+inverts the clock of the gate of rule word 98 (``SUCC_LO[2][1]``) in ``cep_clock_gate.sv`` line
+10, so that the word is written half a cycle early.
 
-- ``cep_clock_gate.sv`` line 10, the clock of one rule register's gate inverted: the same
-  value is written half a cycle earlier, and the order between a rule write and a packet is
-  left free by the interface.
-- ``cep_group.sv`` line 195, bit 26 of ``cfg_rdata``'s reset value: the top reads
-  ``cfg_rdata`` only in the third cycle after ``cfg_valid``, when the partition has loaded
-  it from the register file.
-- ``cep_group.sv`` line 194, ``grp_valid`` stuck at 0: the top leaves the partition's
-  ``group_valid`` output unread.
-- ``cep_state_store.sv`` line 55, ``cep_group_clocking.sv`` lines 101 and 140: clock-gate
-  enables held open, which cost power and change no value.
+The partition bench
+~~~~~~~~~~~~~~~~~~~
 
-A bench of the partition alone, at its own pins, would see the second and third, and checks
-of the gate enables while the partition idles would see the last three. Neither exists yet.
+``tb/cep_group_tb.sv`` drives one partition at its own pins, as the Yola-CEP interface gives them
+in section Partition ports, and stands in ``signoff/cep_group.toml`` as the partition's
+``[[extra_bench]]``. Each run reads a vector file that ``tests/group_bench/make_vectors.py``
+writes from the reference model. In every cycle after reset the bench checks these outputs:
+
+- ``grp_valid`` and ``grp_match`` against the model seven cycles after each accepted packet's
+  ``bc_last``, and zero in every other cycle,
+- ``cfg_rdata`` in the third cycle after each read,
+- ``cfg_rdata`` at zero from a reset until the first read returns,
+- ``cfg_rdata`` held wherever the partition's clock must be stopped (Yola-CEP specification,
+  section Gating), and otherwise either held or zero.
+
+Inputs that the interface leaves undefined, such as lanes outside ``bc_lo`` to ``bc_hi`` and the
+configuration bus outside its two cycles, carry random bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - registers
+     - every word of the window written and read back at both values of each bit,
+       ``GROUP_STATUS`` in each state, a clear restarted by a second enable edge, and traffic to
+       a disabled group
+   * - matching
+     - six random rule sets with 260 random packets each, gap rules included, then gap matches
+       whose head ends at every lane of a beat, in every matcher
+   * - state
+     - every one of the 2,048 flows seeded, read back through each automaton and read again
+       after a clear, chains on a few flows back to back, and enable edges against packets
+   * - timing
+     - each rule register written in the last cycle that still reaches a packet and in the first
+       that does not
+   * - resets
+     - core resets at seven points in and behind a packet, after a read and during a clear,
+       with the rules used again without a reload
+   * - all
+     - 9,407 packets in 138,822 cycles, about 3 s together
+
+The interface leaves free which packet in flight sees a rule write (section Where requests
+meet). The partition's pipeline fixes it, and the timing run holds that boundary. A write reaches
+a packet when its ``cfg_valid`` comes no later than the cycle given here, counted from the beat
+that the register acts on (the packet's last beat in these tests). A change to the pipeline
+behind the rule registers must update this table in the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - last cycle that reaches the packet
+   * - ``CLASS``
+     - 2 cycles before
+   * - ``MASK0`` to ``MASK2``, ``MATCH``
+     - 1 cycle before
+   * - ``SUCC_LO``, ``SUCC_HI``
+     - 1 cycle after
+   * - ``AUTO``, ``START`` field
+     - 2 cycles after
+   * - ``AUTO``, ``ACCEPT`` field
+     - 3 cycles after
+
+``signoff run signoff/cep_group.toml --only lock,design,bench,mutants`` was then run on commit
+3c6bed8 with the partition bench added. It took 7 minutes 23 seconds, with 439 seconds in the
+mutants check. The draw is the same as in the runs before, and the notes give the top-level
+bench's own share, which is the first row of the table below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 439 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 95 (control): rtl/group/cep_state_store.sv:55: u_automata.reset stuck at 1
+                 in 'event_valid | reset', in the logic of u_state_store.u_step_gate.enable
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - top-level bench alone
+     - 28 of 30
+     - 16 of 20
+   * - with the partition bench
+     - 30 of 30
+     - 19 of 20
+
+Each of the five new catches fails a run of the partition bench:
+
+- The inverted gate clock of ``SUCC_LO[2][1]`` fails the timing run when the word is written two cycles
+  after ``bc_last``, since the packet then sees the new successors (``grp_match 4, expected 0``).
+- The changed reset value of ``cfg_rdata`` fails every run in the first checked cycle
+  (``cfg_rdata 04000000 after a reset, before any read``).
+- ``grp_valid`` stuck at 0 fails each of the four runs that send packets, at its first result.
+- The root gate's enable stuck at 1, and the wake counter that never stops, fail the
+  registers run in its first idle stretch after a read
+  (``cfg_rdata moved from 000068c1 to 00000000 while the partition's clock was stopped``).
+
+One survivor remains, and it changes no pin under the inputs that the interface allows. The
+mutant holds the enable of ``u_step_gate`` open, so ``step_flow`` and ``read_select`` load on
+every edge of the partition's clock instead of only with an event. ``read_select`` is used only
+in the advance cycle that follows the event, and there both designs hold the same value.
+``step_flow`` addresses the state write two cycles after the event. The mutant loads it one cycle
+later, from ``context_flow``, which changes only with the last beat of an accepted packet. The two
+values differ only when another packet's last beat follows three cycles after this one's. Every
+packet reaches the partition padded to four beats, so its ``bc_last`` pulses are at least four
+cycles apart (Yola-CEP interface, section Partition ports). The mutant costs only the step
+register's clock power. The proof does not set it aside, because it admits any input sequence
+and cuts out the state banks.
+
+Three points are left open. At a release only the design's own bench counts, and there the
+partition stays at 28 of 30 and 16 of 20, above both bars. The ``bench`` check runs only the
+top-level bench, so the partition bench runs under ``coverage`` and ``mutants``, and continuous
+integration now runs ``coverage`` for the partition. Gate-level simulation was not run with the
+partition bench.

@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
 
+# the partition's own bench, at its pins
+[[extra_bench]]
+top = "cep_group_tb"
+files = ["tb/cep_group_tb.sv"]
+plusargs = ["+test=registers", "+test=matching", "+test=state", "+test=timing", "+test=resets"]
+
 [power]
 workload = "test=workload"
 macro_mw.fakeram7_256x32 = 0.15
@@ -53,3 +59,16 @@ input_ns = [0.0, 5.5]
 output_ns = [0.0, 6.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# hand-off views, committed by make handoff-commit and compared with each rebuild
+[[rebuilt]]
+committed = "views/cep_group/*.lef"
+built = "build/handoff/cep_group/*.lef"
+
+[[rebuilt]]
+committed = "views/cep_group/*.lib"
+built = "build/handoff/cep_group/*.lib"
+
+[[rebuilt]]
+committed = "views/cep_group/*.sdc"
+built = "build/handoff/cep_group/*.sdc"
