@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+export GROUP_INPUT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Scan
 # Chains 32 to 37 take the clk flops and chain 38 the pclk flops; 0 to 31 run through the partitions.

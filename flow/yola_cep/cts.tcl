@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
 
 read_db $build_dir/place.odb
@@ -109,6 +111,12 @@ estimate_parasitics -placement
 report_clock_tree cts_tree $partitions $latencies
 report_stage_timing cts_tree
 
+# Reorder the top's own chains by clock leaf
+foreach {clock first count} $::env(SCAN_DOMAINS) {
+  reorder_chains $count fast $first $::env(SCAN_LAST_EXCLUDE)
+}
+estimate_parasitics -placement
+
 # Keep the scan enable's tree out of timing repair
 # In the flow's own mode, the paths from scan_en to the pclk flops fall under the bound between the clocks, which
 # scan_en's multicycle path does not lift, and no repair can meet it, so its 2,700 loads are not rebuffered in
@@ -119,7 +127,7 @@ set_dont_touch $scan_nets
 # Repair setup, then hold at both corners
 # Hold keeps 5 ps in hand, because flat timing across the hierarchy reads hold 4 to 6 ps worse than the views.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_hold 5
 unset_dont_touch $scan_nets
 global_connect
 

@@ -211,19 +211,18 @@ foreach term [$block getBTerms] {
 }
 
 # Fence the front end's west column
-# Ingress, parser, hash and the delay-line entries stay within 20 um of the west edge, next to the packet pins.
-# The broadcast register is left out of the fence and free to move, because a fence of its 190 cells at the
-# band's east end made global placement diverge (GPL-0305).
+# Ingress, parser and hash stay within 20 um of the west edge, next to the packet pins. The delay line is left
+# free to move east along the broadcast path: inside the column it made the die's densest tiles (1.55 W/mm2 at
+# full load), far from the keep-out, and it lengthened the broadcast.
 set front {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_front/u_delay_line/(bc_|u_broadcast_gate|u_bc_data_gate|u_frame_gate)} $name]} continue
-  if {[regexp {^u_front/(u_ingress|u_parser|u_hash|u_delay_line)/} $name]} {
+  if {[regexp {^u_front/(u_ingress|u_parser|u_hash)/} $name]} {
     lappend front $inst
   }
 }
 if {![llength $front]} {
-  error "floorplan: no cell of the front end's ingress, parser, hash or delay line found by name"
+  error "floorplan: no cell of the front end's ingress, parser or hash found by name"
 }
 set region [odb::dbRegion_create $block front_column]
 $region setRegionType INCLUSIVE

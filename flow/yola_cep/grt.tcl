@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
 
 read_db $build_dir/cts.odb
@@ -122,11 +123,13 @@ route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_c
 
 # Repair setup and hold again
 # A second round follows the legalized and rerouted repairs, as in the partition, where moved repeaters and
-# undone hold repairs otherwise left setup and hold short. Hold keeps 15 ps in hand, because extraction read
-# hold on the delay line's scan paths 12 ps worse than global routing did.
+# undone hold repairs otherwise left setup and hold short. Hold keeps only the 5 ps of the tree stage, because
+# the repair on the routed layout now mends what extraction reads worse, such as the delay line's scan paths
+# (12 ps), without routing the rest again.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_hold 5
 detailed_placement
 route_globally -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_timing.rpt
 unset_dont_touch $scan_nets
