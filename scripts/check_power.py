@@ -18,11 +18,172 @@ SRAM_MW = {"fakeram_256x128": 3.0, "fakeram_256x64": 1.8, "fakeram7_256x32": 1.2
 
 SCOPE = "check_harness/bench/dut"
 
+CLASSES = ("clock", "registers", "combinational", "hold")
+CLASS_NAMES = {"clock": "clock network", "registers": "registers", "combinational": "combinational",
+               "hold": "hold buffers"}
+
+# The front end only wraps its units, so they are listed one level down
+SPLIT_UNITS = ("u_front",)
+
+# Let the class totals differ from the report's by rounding alone
+SUM_TOLERANCE_MW = 0.01
+
 WORKLOADS = [
     ("full_load", "workload", "workload_start_ns", "workload_end_ns"),
     ("eighth", "eighth", "eighth_start_ns", "eighth_end_ns"),
     ("idle", "eighth", "idle_start_ns", "idle_end_ns"),
 ]
+
+
+def clock_network(netlist):
+    # Walk back from every clock pin through buffers, inverters and clock gates
+    nets = []
+    for cell, pins in netlist.cells.values():
+        if gl.is_flop(cell) or gl.is_clock_gate(cell):
+            nets.append(pins.get("CLK"))
+        elif cell in SRAM_MW or cell == "cep_group":
+            nets.append(pins.get("clk"))
+    found = set()
+    seen = set()
+    stack = [netlist.find(bit) for bit in nets if bit]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, _ in netlist.drivers.get(net, []):
+            if not instance:
+                continue
+            cell, pins = netlist.cells[instance]
+            if gl.is_clock_gate(cell):
+                source = pins.get("CLK")
+            elif gl.is_buffer(cell) or gl.is_inverter(cell):
+                source = pins.get("A")
+            else:
+                continue
+            found.add(instance)
+            if source:
+                stack.append(netlist.find(source))
+    return found
+
+
+def gate_registers(netlist, clock):
+    # Count the registers that each clock gate clocks, through buffers but not through further gates
+    counts = {}
+    for instance, (cell, pins) in netlist.cells.items():
+        if not gl.is_clock_gate(cell):
+            continue
+        count = 0
+        stack = [netlist.find(pins["GCLK"])]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in netlist.loads.get(net, []):
+                if not load:
+                    continue
+                load_cell, load_pins = netlist.cells[load]
+                if gl.is_flop(load_cell) and pin == "CLK":
+                    count += 1
+                elif load in clock and not gl.is_clock_gate(load_cell):
+                    stack += [netlist.find(bit) for out, bit in load_pins.items() if out == "Y"]
+        counts[instance] = count
+    return counts
+
+
+def unit_of_name(instance, hierarchy):
+    parts = instance.split(".")
+    if len(parts) < 2 or parts[0] not in hierarchy:
+        return None
+    depth = 2 if parts[0] in SPLIT_UNITS and len(parts) > 2 else 1
+    return ".".join(parts[:depth])
+
+
+def assign_units(netlist, own):
+    # Name each cell's unit from its hierarchy
+    # Registers and gates keep the names of the RTL's instances. The flow names the cells that it inserts (buffers,
+    # hold buffers, the clock tree) after nets, which may hold a unit's name too, so these take the unit of the cells
+    # they drive when those lie in one unit, and the level's own name when they drive ports or several units.
+    hierarchy = {instance.split(".")[0] for instance, (cell, _) in netlist.cells.items()
+                 if "." in instance and (gl.is_flop(cell) or gl.is_clock_gate(cell) or cell in SRAM_MW)}
+    units = {}
+    pending = []
+    for instance, (cell, _) in netlist.cells.items():
+        if gl.PHYSICAL.match(cell) or cell == "cep_group":
+            continue
+        unit = unit_of_name(instance, hierarchy)
+        if unit:
+            units[instance] = unit
+        elif gl.is_flop(cell) or gl.is_clock_gate(cell) or cell in SRAM_MW:
+            units[instance] = own
+        else:
+            pending.append(instance)
+    outputs = {}
+    for net, drivers in netlist.drivers.items():
+        for instance, _ in drivers:
+            outputs.setdefault(instance, []).append(net)
+    while pending:
+        waiting = []
+        for instance in pending:
+            found = set()
+            ready = True
+            for net in outputs.get(instance, []):
+                for load, _ in netlist.loads.get(net, []):
+                    if not load or netlist.cells[load][0] == "cep_group":
+                        found.add(own)
+                    elif load in units:
+                        found.add(units[load])
+                    elif load != instance:
+                        ready = False
+            if ready:
+                units[instance] = found.pop() if len(found) == 1 else own
+            else:
+                waiting.append(instance)
+        if len(waiting) == len(pending):
+            for instance in waiting:
+                units[instance] = own
+            break
+        pending = waiting
+    return units
+
+
+def classify(netlist, own):
+    # Give every cell of one level its unit and class
+    clock = clock_network(netlist)
+    units = assign_units(netlist, own)
+    rows = {}
+    for instance, unit in units.items():
+        cell = netlist.cells[instance][0]
+        if cell in SRAM_MW:
+            kind = "sram"
+        elif instance in clock or gl.is_clock_gate(cell):
+            kind = "clock"
+        elif instance.startswith("hold"):
+            kind = "hold"
+        elif gl.is_flop(cell):
+            kind = "registers"
+        else:
+            kind = "combinational"
+        rows[instance] = (unit, kind)
+    return rows, clock
+
+
+def gate_shares(nets, levels, registers, window_cycles):
+    # Give each clock gate the share of the window's cycles in which it passed the clock
+    rows = []
+    for scope, netlist in levels:
+        activity = {netlist.find(name): value for name, value in nets[scope].items()}
+        prefix = scope[len(SCOPE) + 1:] + "/" if scope != SCOPE else ""
+        for instance, (cell, pins) in netlist.cells.items():
+            if not gl.is_clock_gate(cell):
+                continue
+            net = netlist.find(pins["GCLK"])
+            if net not in activity:
+                raise gl.CheckError(f"the activity file has no toggles of {prefix}{instance}/GCLK")
+            rows.append((prefix + instance, registers[scope][instance], activity[net][1] / 2 / window_cycles))
+    return rows
 
 
 def window_figures(check, binary, work, test, period_ns, timeout):
@@ -163,6 +324,18 @@ def simulate(check, args, work, out):
     levels = [(SCOPE, top)] + [(f"{SCOPE}/{instance}", group) for instance, (cell, _) in top.cells.items()
                                if cell == "cep_group"]
 
+    # Give every cell its unit and class
+    units, top_clock = classify(top, "yola_cep")
+    group_units, group_clock = classify(group, "cep_group")
+    registers = {SCOPE: gate_registers(top, top_clock)}
+    for scope, _ in levels[1:]:
+        block = scope[len(SCOPE) + 1:]
+        units.update({f"{block}/{instance}": (f"{block}/{unit}", kind)
+                      for instance, (unit, kind) in group_units.items()})
+        registers[scope] = gate_registers(group, group_clock)
+    (out / "units.tsv").write_text("# Generated by scripts/check_power.py\n" + "".join(
+        f"{instance}\t{unit}\t{kind}\n" for instance, (unit, kind) in sorted(units.items())))
+
     # Record the activity and the SRAM enables of each window
     activity = []
     for name, test, start, end in WORKLOADS:
@@ -183,6 +356,9 @@ def simulate(check, args, work, out):
             raise gl.CheckError(f"run {test} ended before the window {start_ns} to {end_ns} ns")
         nets = read_net_activity(raw, [scope for scope, _ in levels])
         pins, missing = write_pin_activity(saif, nets, levels, round((end_ns - start_ns) * 1000))
+        gates = gate_shares(nets, levels, registers, (end_ns - start_ns) / args.period_ns)
+        (out / f"gates_{name}.tsv").write_text("# Generated by scripts/check_power.py\n" + "".join(
+            f"{instance}\t{count}\t{share:.4f}\n" for instance, count, share in gates))
         check.say(f"{name}: activity given to {pins - missing} of {pins} cell pins")
         if missing > (1 - ANNOTATED_LIMIT) * pins:
             raise gl.CheckError(f"{name}: {missing} cell pins lie on nets that the simulation did not record")
@@ -228,6 +404,103 @@ def simulate(check, args, work, out):
     (out / "parasitics.txt").write_text(f"{args.top_spef}\n{args.group_spef}\n")
 
 
+def read_rows(path, what, columns):
+    rows = []
+    for line in gl.need_file(path, what).read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != columns:
+            raise gl.CheckError(f"cannot read the line '{line}' of {path}")
+        rows.append(fields)
+    return rows
+
+
+def breakdown(out, name, units, sram):
+    # Sum each unit's standard-cell power by class, with its SRAMs and its clock gates' open cycles
+    table = {}
+
+    def row(unit):
+        return table.setdefault(unit, dict.fromkeys([*CLASSES, "sram", "registers_gated", "open"], 0.0))
+
+    reported = set()
+    for instance, cell, _, _, _, total in read_rows(out / f"cells_{name}.tsv", "instance power", 6):
+        instance = instance.replace("\\", "")
+        if instance not in units:
+            raise gl.CheckError(f"{name}: the power report names {instance} ({cell}), which has no unit")
+        reported.add(instance)
+        unit, kind = units[instance]
+        if kind != "sram":
+            row(unit)[kind] += 1000.0 * float(total)
+    if len(reported) != len(units):
+        raise gl.CheckError(f"{name}: the power report leaves out {len(units) - len(reported)} cells, "
+                            f"such as {sorted(set(units) - reported)[0]}")
+    for instance, mw in sram.items():
+        unit, kind = units.get(instance, ("", ""))
+        if kind != "sram":
+            raise gl.CheckError(f"{name}: the SRAM {instance} is no SRAM of the netlists")
+        row(unit)["sram"] += mw
+    for instance, count, share in read_rows(out / f"gates_{name}.tsv", "clock gate activity", 3):
+        if instance not in units:
+            raise gl.CheckError(f"{name}: the clock gate {instance} has no unit")
+        entry = row(units[instance][0])
+        entry["registers_gated"] += int(count)
+        entry["open"] += int(count) * float(share)
+    return table
+
+
+def total_of(table, key):
+    return sum(entry[key] for entry in table.values())
+
+
+def open_share(entries):
+    gated = sum(entry["registers_gated"] for entry in entries)
+    return sum(entry["open"] for entry in entries) / gated if gated else None
+
+
+def write_breakdown(check, out, cells_mw, srams):
+    # Hold each workload's classes to the report's standard-cell total
+    units = {instance: (unit, kind) for instance, unit, kind in read_rows(out / "units.tsv", "unit list", 3)}
+    tables = {}
+    for name, _, _, _ in WORKLOADS:
+        tables[name] = breakdown(out, name, units, srams[name])
+        classes_mw = sum(total_of(tables[name], kind) for kind in CLASSES)
+        if abs(classes_mw - cells_mw[name]) > SUM_TOLERANCE_MW:
+            raise gl.CheckError(f"{name}: the classes add up to {classes_mw:.3f} mW of standard cells, "
+                                f"the report to {cells_mw[name]:.3f} mW")
+
+    # Write the table and print its totals
+    lines = ["# Generated by scripts/check_power.py",
+             "\t".join(["workload", "unit", *(f"{kind}_mw" for kind in CLASSES), "cells_mw", "sram_mw",
+                        "gates_open_pct"])]
+    for name, table in tables.items():
+        for unit, entry in [*sorted(table.items()), ("all", None)]:
+            entries = [entry] if entry else list(table.values())
+            figures = [sum(item[kind] for item in entries) for kind in CLASSES]
+            figures += [sum(figures), sum(item["sram"] for item in entries)]
+            share = open_share(entries)
+            lines.append("\t".join([name, unit, *(f"{mw:.4f}" for mw in figures),
+                                    f"{100 * share:.1f}" if share is not None else "-"]))
+    (out / "breakdown.tsv").write_text("\n".join(lines) + "\n")
+    for name, table in tables.items():
+        classes = ", ".join(f"{CLASS_NAMES[kind]} {total_of(table, kind):.2f}" for kind in CLASSES)
+        share = open_share(table.values())
+        gates = f"clock gates open in {100 * share:.1f}% of their registers' cycles" if share is not None \
+            else "no clock gates"
+        check.say(f"{name}: {classes} mW, {gates}")
+        levels = {}
+        for unit, entry in table.items():
+            level = unit.split("/")[0] if "/" in unit else "top"
+            levels[level] = levels.get(level, 0.0) + sum(entry[kind] for kind in CLASSES)
+        check.say(f"{name}: " + ", ".join(f"{level} {mw:.2f}" for level, mw in sorted(levels.items())) + " mW")
+    for name in ("eighth", "idle"):
+        ratios = []
+        for kind in CLASSES:
+            full = total_of(tables["full_load"], kind)
+            ratios.append(f"{CLASS_NAMES[kind]} " + (f"{100 * total_of(tables[name], kind) / full:.1f}%" if full
+                                                     else "none at full load"))
+        check.say(f"{name} against full load: " + ", ".join(ratios))
+    check.say(f"breakdown by unit and class in {out / 'breakdown.tsv'}")
+
+
 def main(check):
     parser = argparse.ArgumentParser(description="Standard-cell and SRAM power of the three workloads")
     parser.add_argument("--netlist", help="the top's database or netlist")
@@ -254,9 +527,10 @@ def main(check):
 
         # Clear the reports of an earlier run
         for name, _, _, _ in WORKLOADS:
-            for stale in (f"power_{name}.json", f"annotation_{name}.rpt", f"sram_{name}.tsv", f"instances_{name}.json"):
+            for stale in (f"power_{name}.json", f"annotation_{name}.rpt", f"sram_{name}.tsv", f"instances_{name}.json",
+                          f"cells_{name}.tsv", f"gates_{name}.tsv"):
                 (out / stale).unlink(missing_ok=True)
-        for stale in ("parasitics.rpt", "parasitics.txt"):
+        for stale in ("parasitics.rpt", "parasitics.txt", "units.tsv", "breakdown.tsv"):
             (out / stale).unlink(missing_ok=True)
         simulate(check, args, work, out)
     parasitics = out / "parasitics.txt"
@@ -265,23 +539,29 @@ def main(check):
         check.say("note: no wire parasitics, so the figures are estimates")
 
     # Take the standard cells' share of each report and the SRAMs' figures
+    # The standard cells are the sum of the report's own groups, because its total less its macro figure, each
+    # rounded to three digits, was off by up to a milliwatt.
     cells_mw = {}
     sram_mw = {}
+    srams = {}
     for name, _, _, _ in WORKLOADS:
         share = annotated_share(out / f"annotation_{name}.rpt")
         if share < ANNOTATED_LIMIT:
             raise gl.CheckError(f"{name}: the activity reaches {100 * share:.1f}% of pins, "
                                 f"under {100 * ANNOTATED_LIMIT:.0f}%")
         report = json.loads(gl.need_file(out / f"power_{name}.json", "power report").read_text())
-        cells_mw[name] = 1000.0 * (report["Total"]["total"] - report["Macro"]["total"] - report["Pad"]["total"])
-        sram_mw[name] = 0.0
-        for line in gl.need_file(out / f"sram_{name}.tsv", "SRAM power").read_text().splitlines()[1:]:
-            fields = line.split("\t")
-            if len(fields) != 3:
-                raise gl.CheckError(f"cannot read the SRAM line '{line}'")
-            sram_mw[name] += float(fields[2])
+        cells_mw[name] = 1000.0 * sum(report[group]["total"] for group in ("Sequential", "Combinational", "Clock"))
+        srams[name] = {instance: float(mw) for instance, _, mw in read_rows(out / f"sram_{name}.tsv", "SRAM power", 3)}
+        sram_mw[name] = sum(srams[name].values())
         check.say(f"{name}: standard cells {cells_mw[name]:.2f} mW, SRAMs {sram_mw[name]:.2f} mW, "
                   f"activity on {100 * share:.1f}% of pins")
+
+    # Break each workload down, and judge the ratios even where that fails
+    problems = []
+    try:
+        write_breakdown(check, out, cells_mw, srams)
+    except gl.CheckError as error:
+        problems.append(f"no breakdown: {error}")
 
     # Judge the two ratios
     full = cells_mw["full_load"]
@@ -289,16 +569,15 @@ def main(check):
     eighth_ratio = cells_mw["eighth"] / full
     check.say(f"{'workload':10} {'cells mW':>9} {'SRAMs mW':>9} {'total mW':>9} {'of full':>8}")
     for name, _, _, _ in WORKLOADS:
-        check.say(f"{name:10} {cells_mw[name]:9.2f} {sram_mw[name]:9.2f} {cells_mw[name] + sram_mw[name]:9.2f} "
-                  f"{100 * cells_mw[name] / full:7.1f}%")
-    problems = []
-    if idle_ratio > IDLE_LIMIT:
-        problems.append(f"idle is {100 * idle_ratio:.1f}% of full load, over {100 * IDLE_LIMIT:.0f}%")
-    if eighth_ratio > EIGHTH_LIMIT:
-        problems.append(f"eighth is {100 * eighth_ratio:.1f}% of full load, over {100 * EIGHTH_LIMIT:.0f}%")
+        check.say(f"{name:10} {cells_mw[name]:9.3f} {sram_mw[name]:9.2f} {cells_mw[name] + sram_mw[name]:9.2f} "
+                  f"{100 * cells_mw[name] / full:7.2f}%")
+    for name, ratio, limit in (("idle", idle_ratio, IDLE_LIMIT), ("eighth", eighth_ratio, EIGHTH_LIMIT)):
+        if ratio > limit:
+            problems.append(f"{name} is {100 * ratio:.1f}% of full load, over {100 * limit:.0f}% "
+                            f"({cells_mw[name]:.3f} of {full:.3f} mW)")
     if problems:
         raise gl.CheckError("; ".join(problems))
-    check.passed(f"full load {full:.2f} mW, idle {100 * idle_ratio:.1f}%, eighth {100 * eighth_ratio:.1f}% "
+    check.passed(f"full load {full:.2f} mW, idle {100 * idle_ratio:.2f}%, eighth {100 * eighth_ratio:.2f}% "
                  f"of full load in standard cells" + (", estimated without parasitics" if estimate else ""))
 
 

@@ -70,6 +70,9 @@ reason = "the read data is held from before the acknowledge rises until the requ
 
 [power]
 workload = "test=workload"
+# the Yola-CEP specification, section SRAM power, at the full-load enable duties counted by scripts/check_power.py
+macro_mw.fakeram_256x128 = 0.974
+macro_mw.fakeram_256x64 = 0.18
 
 # the test controller gets 30% of the scan clock's period each way
 [[timing.port]]
@@ -118,3 +121,16 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# hand-off views, committed by make handoff-commit and compared with each rebuild
+[[rebuilt]]
+committed = "views/yola_cep/*.lef"
+built = "build/handoff/yola_cep/*.lef"
+
+[[rebuilt]]
+committed = "views/yola_cep/*.lib"
+built = "build/handoff/yola_cep/*.lib"
+
+[[rebuilt]]
+committed = "views/yola_cep/*.sdc"
+built = "build/handoff/yola_cep/*.sdc"
