@@ -22,9 +22,14 @@ report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 
 # Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets
-# again and extracts once more. Unchanged nets keep their extracted parasitics during repair, and only the
-# changed ones are estimated from placement, so small margins serve. A round that changes no cell ends the loop.
+# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes again and
+# extracts once more. A round that changes no cell ends the loop. Routing only the 335 changed nets of a round,
+# with the other wires in place, reached 1,533,012 violations after the router's first pass here, while the
+# same method ended its first pass on the top's layout with 155. The partition therefore routes every signal
+# again (ECO_REROUTE), which moves unchanged wires too, and the margins cover that: with 10% of slew, 5 ps of
+# setup and 10 ps of hold, such a reroute left scan paths up to 12.6 ps short of hold at FF, a repeater chain at
+# 0.409 ns against the 0.32 ns limit and two paths 5.2 ps short of setup. The hold margin also covers hold read
+# flat at the top, a few ps worse than on the partition alone.
 set spef $build_dir/reports/${stage}_routed.spef
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
@@ -55,7 +60,6 @@ while {$round < $::env(ECO_ROUNDS)} {
   }
 
   # Repair slew, setup and hold
-  # The hold margin also covers hold read flat at the top, a few ps worse than on the partition alone.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_hold $::env(ECO_HOLD_MARGIN)
@@ -65,6 +69,10 @@ while {$round < $::env(ECO_ROUNDS)} {
   if {![llength $changed]} {
     global_route -end_incremental
     break
+  }
+  if {$::env(ECO_REROUTE) eq "all"} {
+    set dirty [lsearch -all -inline -not -regexp [lmap net [$block getNets] {
+      expr {[$net getSigType] in {POWER GROUND} ? "" : $net}}] {^$}]
   }
   set violations [eco_route $label $dirty]
   if {$violations} {
