@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
 source $::env(FLOW_DIR)/yola_cep/keepout.tcl
 
@@ -28,8 +29,7 @@ foreach corner {slow fast} {
 }
 
 # Extract the routed parasitics
-define_process_corner -ext_model_index 0 routed
-eco_extract eco_routed
+extract_apart eco_routed
 report_clock_tree eco_routed $partitions $latencies
 report_stage_timing eco_routed
 
@@ -69,7 +69,7 @@ while {$round < $::env(ECO_ROUNDS)} {
   if {$violations} {
     error "$label: $violations routing or antenna violations left, listed in $build_dir/reports/${label}_drc.rpt"
   }
-  eco_extract $label
+  extract_apart $label
   set spef $build_dir/reports/$label.spef
   report_clock_tree $label $partitions $latencies
   report_stage_timing $label
