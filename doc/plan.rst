@@ -334,9 +334,13 @@ Scan
 ~~~~
 
 Flops are swapped to ``SDFH*`` cells after placement and stitched by
-location in an odb script. ``clk`` flops and ``pclk`` flops are on separate
-chains, so no chain needs a lockup latch, and no chain ends on the first
-stage of a synchronizer. The reset synchronizers are not scanned. A chain
+location in an odb script. Once the clock tree is built, each chain is
+stitched again leaf by leaf, so that neighbours in a chain share a clock
+buffer and most shift paths need no hold repair. The leaves are taken in a
+greedy order from the scan input, nearest first, where a leaf whose clock
+arrives later than the last one's counts as farther. ``clk`` flops and
+``pclk`` flops are on separate chains, so no chain needs a lockup latch, and
+no chain ends on the first stage of a synchronizer. The reset synchronizers are not scanned. A chain
 holds at most 600 flops. The chains are listed in the Yola-CEP interface,
 section Top-level ports.
 
@@ -661,16 +665,20 @@ Top
 
 The top's die is 410 x 240 um and follows the data flow from west to east.
 
-- The west region holds the ingress, parser, hash and delay line at the west
-  edge, then the eight flow-table macros in two rows of four, half 0 north
-  and half 1 south. A macro has its pins on one 84 um side, so the macros of
+- The west region holds the ingress, parser and hash at the west edge, then
+  the eight flow-table macros in two rows of four, half 0 north and half 1
+  south. The delay line is placed freely along the broadcast path, because
+  inside the west column it made the die's densest tiles. A macro has its pins on one 84 um side, so the macros of
   a row stand in facing pairs and each pin edge lies on a channel. The
   lookup and compare logic sits in the band between the rows, and the
   broadcast register at the region's east side, next to the partitions.
 - The middle holds the four partitions in a 2 x 2 array, unflipped, with
   10 um channels. All broadcast pins are then on the partitions' west edges.
   A partition smaller than its 110 um place leaves the spare room outside
-  the array, so the channels keep their width.
+  the array, so the channels keep their width. Every input that feeds more
+  than one partition gets a buffer for each partition 2 um outside that
+  partition's edge, so that no driver carries more than one partition's
+  pins over a long wire.
 - The east strip holds the merge, the report queue macros, APB and its
   synchronizers. The ``rpt_`` and ``apb_`` pins lie above y = 40 um.
 
@@ -696,7 +704,9 @@ Partition
 ~~~~~~~~~
 
 The eight state banks form a row along the north edge in facing pairs, with
-their pins on channels. Together they take 66.9 um of the 102 um core width,
+their pins on channels. Each port's buffer sits at its pin, and the net
+between them carries no other cell, so that repeaters and hold buffers go
+behind the port buffer and the timing view's pin load is that of the layout. Together they take 66.9 um of the 102 um core width,
 which leaves 35 um for four pin channels and the spacing. The advance logic
 sits below them and the matcher array in the southeast quadrant. Broadcast and
 ``bc_wake`` pins are on the west edge, ``cfg_`` and ``grp_`` pins on the east
