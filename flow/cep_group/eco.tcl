@@ -24,9 +24,10 @@ report_stage_timing ${stage}_routed
 # Repair in rounds until clean
 # Each round repairs on the extracted layout, legalizes only the new and resized cells, routes again and
 # extracts once more. A round that changes no cell ends the loop. Routing only the 335 changed nets of a round,
-# with the other wires in place, reached 1,533,012 violations after the router's first pass here, while the
-# same method ended its first pass on the top's layout with 155. The partition therefore routes every signal
-# again (ECO_REROUTE), which moves unchanged wires too, and the margins cover that: with 10% of slew, 5 ps of
+# with the other wires in place, reached 1,533,012 violations after the router's first pass here, in a session
+# that had extracted the layout itself (the top now extracts in a session of its own and routes only its
+# changes). The partition routes every signal again (ECO_REROUTE), which moves unchanged wires too, and the
+# margins cover that: with 10% of slew, 5 ps of
 # setup and 10 ps of hold, such a reroute left scan paths up to 12.6 ps short of hold at FF, a repeater chain at
 # 0.409 ns against the 0.32 ns limit and two paths 5.2 ps short of setup. The hold margin also covers hold read
 # flat at the top, a few ps worse than on the partition alone.
@@ -70,9 +71,18 @@ while {$round < $::env(ECO_ROUNDS)} {
     global_route -end_incremental
     break
   }
+  # Take up every signal wire once global routing has followed the changes
+  # Taken up first, every net would count as changed there, and incremental global routing of all of them ran
+  # on one thread for over 17 minutes.
   if {$::env(ECO_REROUTE) eq "all"} {
-    set dirty [lsearch -all -inline -not -regexp [lmap net [$block getNets] {
-      expr {[$net getSigType] in {POWER GROUND} ? "" : $net}}] {^$}]
+    global_route -end_incremental
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -start_incremental
+    set dirty {}
   }
   set violations [eco_route $label $dirty]
   if {$violations} {
