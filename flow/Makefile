@@ -112,11 +112,11 @@ ROUTE_ITERATIONS ?= 64
 $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/route.tcl)
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
-# Repair on the extracted layout and route again
-# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. The partition's rounds route
-# every signal again, so its margins cover the moved wires as well as the changed nets' estimates.
+# Repair on the extracted layout and route the changes again
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. Each round routes only the
+# changed nets, so the margins cover only the placement estimates of those nets.
 ECO_CLOCK_SLEW ?= 60
-GROUP_ECO = ECO_ROUNDS=2 ECO_REROUTE=all ECO_SLEW_MARGIN=25 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20
+GROUP_ECO = ECO_ROUNDS=3 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 

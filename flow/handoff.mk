@@ -141,6 +141,19 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_LAYOUT) $(call handoff_script,handoff_manifes
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(HANDOFF) --out $@.tmp $(HANDOFF_LAYOUT)
 	mv $@.tmp $@
 
+# One level's views, and their committed copies
+# A level can then be signed off before the other is rebuilt.
+.PHONY: handoff-cep_group handoff-yola_cep handoff-commit-cep_group handoff-commit-yola_cep
+
+handoff-cep_group: $(call handoff_views,cep_group) $(HANDOFF_WORK)/cep_group/abstract.log
+handoff-yola_cep: $(call handoff_views,yola_cep) $(HANDOFF_WORK)/yola_cep/abstract.log
+
+handoff-commit-cep_group handoff-commit-yola_cep: handoff-commit-%: handoff-%
+	mkdir -p $(VIEWS)/$*
+	rm -f $(VIEWS)/$*/*.lef $(VIEWS)/$*/*.lib $(VIEWS)/$*/*.sdc
+	cp $(call handoff_views,$*) $(VIEWS)/$*/
+	@echo "handoff-commit-$*: views copied to $(VIEWS)/$*"
+
 # Refresh the committed views
 # Sign-off compares each committed view with the one just built, so views/ changes only on this target.
 handoff-commit: handoff

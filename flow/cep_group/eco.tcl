@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
 
 set stage $::env(ECO_STAGE)
@@ -16,21 +17,18 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
 # Extract the routed parasitics
-define_process_corner -ext_model_index 0 routed
-eco_extract ${stage}_routed
+extract_apart ${stage}_routed
 report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 
 # Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes again and
-# extracts once more. A round that changes no cell ends the loop. Routing only the 335 changed nets of a round,
-# with the other wires in place, reached 1,533,012 violations after the router's first pass here, in a session
-# that had extracted the layout itself (the top now extracts in a session of its own and routes only its
-# changes). The partition routes every signal again (ECO_REROUTE), which moves unchanged wires too, and the
-# margins cover that: with 10% of slew, 5 ps of
-# setup and 10 ps of hold, such a reroute left scan paths up to 12.6 ps short of hold at FF, a repeater chain at
-# 0.409 ns against the 0.32 ns limit and two paths 5.2 ps short of setup. The hold margin also covers hold read
-# flat at the top, a few ps worse than on the partition alone.
+# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets
+# again and extracts once more. Unchanged nets keep their wires and their extracted parasitics during repair,
+# and only the changed ones are estimated from placement, so small margins serve. A round that changes no cell
+# ends the loop. With every signal routed again instead (ECO_REROUTE set to all), the clock wires moved too: a
+# round at margins of 25% of slew, 10 ps of setup and 20 ps of hold left setup 42.1 ps short and a port
+# register 38.0 ps from the registers' mean arrival. The hold margin also covers hold read flat at the top, a
+# few ps worse than on the partition alone.
 set spef $build_dir/reports/${stage}_routed.spef
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
@@ -88,7 +86,7 @@ while {$round < $::env(ECO_ROUNDS)} {
   if {$violations} {
     puts "$label: WARNING $violations routing violations left, listed in $build_dir/reports/${label}_drc.rpt"
   }
-  eco_extract $label
+  extract_apart $label
   set spef $build_dir/reports/$label.spef
   report_port_registers $label
   report_stage_timing $label
