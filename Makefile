@@ -128,7 +128,8 @@ checks-top-clock_tree:
 script-tests:
 	CHECKS=$(CHECKS) TOP_DB=$(CHECK_TOP_DB) GROUP_DB=$(CHECK_GROUP_DB) bash tests/scripts/run.sh
 
-# Sign-off: both levels from their sources to GDS, then signoff at each level and the project's checks
+# Sign-off: both levels from their sources to GDS and their hand-off views, then signoff at each level and the
+# project's checks
 # Every step runs even when an earlier one fails, so that one run shows every failure. A failed step is written to
 # SIGNOFF_FAILED, and the target fails at its end when any step did.
 SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps.txt
@@ -139,6 +140,7 @@ signoff:
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -k cep_group-final cep_group-views yola_cep-final yola_cep-report || echo "build" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k handoff || echo "handoff" >> $(SIGNOFF_FAILED)
 	signoff run signoff/cep_group.toml --out build/signoff/cep_group -j $(SIGNOFF_THREADS) \
 		|| echo "signoff cep_group" >> $(SIGNOFF_FAILED)
 	signoff run signoff/yola_cep.toml --out build/signoff/yola_cep -j $(SIGNOFF_THREADS) \
