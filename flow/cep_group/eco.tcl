@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/common/extract.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
 
 set stage $::env(ECO_STAGE)
@@ -15,6 +16,135 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+
+# Hold every net to the sign-off slew limit
+# The cells' own limits lie above 320 ps, so repair at a 10% margin left 24 pins between 0.32 and 0.37 ns.
+set_max_transition 320 [current_design]
+
+# Keep each chain's end flops on time
+# Sign-off counts the flops at scan_in and scan_out as port registers, held within 50 ps of the registers'
+# mean. The chains restitched by leaf after the tree can start on a late leaf: one rule register at a chain's
+# head was clocked 52 ps after the mean. An end flop off by more than the window trades places with the nearest
+# flop of its chain that lies within half of it, and only the SI pins whose source changes are connected again.
+# The walk along a chain goes through buffers and the HB delay cells of hold repair.
+proc chain_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return $inst
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc remove_dead_delays {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc fix_chain_ends {chain_count window} {
+  set block [ord::get_db_block]
+  sta::worst_slack -max -corner slow
+  set pins [port_register_pins]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin slow}]] / [llength $pins]}]
+
+  # Plan every chain before any is changed
+  set plans {}
+  set moved 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    while {[set inst [chain_successor $net]] ne ""} {
+      lappend order $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $order] < 3} {
+      error "eco: chain $chain holds [llength $order] flops"
+    }
+    set before $order
+    set offsets [lmap inst $order {expr {[clock_arrival [get_pins [$inst getName]/CLK] slow] - $mean}}]
+    set last [expr {[llength $order] - 1}]
+    foreach end [list 0 $last] {
+      if {abs([lindex $offsets $end]) <= $window} continue
+      lassign [[lindex $order $end] getLocation] x y
+      set best -1
+      set best_distance 1e12
+      for {set index 1} {$index < $last} {incr index} {
+        if {abs([lindex $offsets $index]) > $window / 2} continue
+        lassign [[lindex $order $index] getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} {
+        error "eco: no flop of chain $chain lies within [expr {$window / 2}] ps of the mean"
+      }
+      set swap [lindex $order $end]
+      lset order $end [lindex $order $best]
+      lset order $best $swap
+      set swap [lindex $offsets $end]
+      lset offsets $end [lindex $offsets $best]
+      lset offsets $best $swap
+      puts [format "eco: chain %d end %s (%+.1f ps) traded with %s (%+.1f ps)" $chain [[lindex $order $best] getName] \
+        [lindex $offsets $best] [[lindex $order $end] getName] [lindex $offsets $end]]
+      incr moved
+    }
+    if {$order ne $before} {
+      set tail [[net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
+      lappend plans [list [[[lindex $before 0] findITerm SI] getNet] $before $order [$tail findITerm A]]
+    }
+  }
+
+  # Connect again only the SI pins whose source flop changed
+  foreach plan $plans {
+    lassign $plan first_net before order tail
+    set previous [dict create]
+    set source ""
+    foreach inst $before {
+      dict set previous [$inst getName] $source
+      set source [$inst getName]
+    }
+    set source ""
+    foreach inst $order {
+      if {[dict get $previous [$inst getName]] ne $source} {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect [expr {$source eq "" ? $first_net : [[[$block findInst $source] findITerm QN] getNet]}]
+      }
+      set source [$inst getName]
+    }
+    if {[lindex $order end] ne [lindex $before end]} {
+      $tail disconnect
+      $tail connect [[[lindex $order end] findITerm QN] getNet]
+    }
+  }
+  puts "eco: $moved chain ends traded, [remove_dead_delays] buffers and delay cells left without loads removed"
+}
 
 # Extract the routed parasitics
 extract_apart ${stage}_routed
@@ -36,6 +166,9 @@ while {$round < $::env(ECO_ROUNDS)} {
   set label ${stage}_round$round
   set snapshot [eco_snapshot]
   global_route -start_incremental
+  if {$round == 1} {
+    fix_chain_ends $::env(SCAN_CHAINS) 25.0
+  }
 
   # Strengthen the clock leaves with the slowest edges
   # A few rule-register leaves run long wires to their flops, whose clock slew at TT was just over the 60 ps
