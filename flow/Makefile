@@ -114,9 +114,11 @@ $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_RO
 
 # Repair on the extracted layout and route the changes again
 # Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. Each round routes only the
-# changed nets, so the margins cover only the placement estimates of those nets.
+# changed nets, so the margins cover only the placement estimates of those nets. Setup keeps 30 ps, because on
+# the read-back paths to cfg_rdata those estimates were 50 to 60 ps optimistic, and with 5 ps three rounds left
+# setup 38.1 ps short.
 ECO_CLOCK_SLEW ?= 60
-GROUP_ECO = ECO_ROUNDS=3 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=6
+GROUP_ECO = ECO_ROUNDS=4 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=6
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 

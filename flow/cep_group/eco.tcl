@@ -152,13 +152,13 @@ report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 
 # Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets
-# again and extracts once more. Unchanged nets keep their wires and their extracted parasitics during repair,
-# and only the changed ones are estimated from placement, so small margins serve. A round that changes no cell
-# ends the loop. With every signal routed again instead (ECO_REROUTE set to all), the clock wires moved too: a
-# round at margins of 25% of slew, 10 ps of setup and 20 ps of hold left setup 42.1 ps short and a port
-# register 38.0 ps from the registers' mean arrival. The hold margin also covers hold read flat at the top, a
-# few ps worse than on the partition alone.
+# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets again
+# and extracts once more. Unchanged nets keep their wires and their extracted parasitics during repair, and only the
+# changed ones are estimated from placement, so small margins serve. A round that changes no cell and no net ends the
+# loop, because a pin swap alone changes nets. With every signal routed again instead (ECO_REROUTE set to all), the
+# clock wires moved too: a round at margins of 25% of slew, 10 ps of setup and 20 ps of hold left setup 42.1 ps short
+# and a port register 38.0 ps from the registers' mean arrival. The hold margin also covers hold read flat at the top,
+# a few ps worse than on the partition alone.
 set spef $build_dir/reports/${stage}_routed.spef
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
@@ -198,7 +198,7 @@ while {$round < $::env(ECO_ROUNDS)} {
   eco_legalize $snapshot
   lassign [eco_changes $snapshot] changed dirty
   puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
-  if {![llength $changed]} {
+  if {![llength $changed] && ![llength $dirty]} {
     global_route -end_incremental
     break
   }

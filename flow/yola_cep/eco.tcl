@@ -38,9 +38,9 @@ report_stage_timing eco_routed
 set scan_nets [lmap net [tree_nets [[$block findBTerm scan_en] getNet]] {sta::find_net [$net getName]}]
 
 # Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets
-# again and extracts once more. Unchanged nets keep their extracted parasitics during repair, and only the
-# changed ones are estimated from placement, so small margins serve. A round that changes no cell ends the loop.
+# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets again
+# and extracts once more. Unchanged nets keep their extracted parasitics during repair, and only the changed ones are
+# estimated from placement, so small margins serve. A round that changes no cell and no net ends the loop.
 set spef $build_dir/reports/eco_routed.spef
 set round 0
 while {$round < $::env(ECO_ROUNDS)} {
@@ -61,7 +61,7 @@ while {$round < $::env(ECO_ROUNDS)} {
   eco_legalize $snapshot
   lassign [eco_changes $snapshot] changed dirty
   puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
-  if {![llength $changed]} {
+  if {![llength $changed] && ![llength $dirty]} {
     global_route -end_incremental
     break
   }
