@@ -11,11 +11,15 @@ partition routes on M1 to M6. You place the top as a macro, connect its pins
 and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
-The block is not signed off. The partition ends ``SIGNOFF PASS`` (run
-cep_group-signoff-3, flow of commit 446a8e5, sign-off at 43c4883), and the
-top ends ``SIGNOFF OPEN`` with four slew pins pending (run yola_cep-facing-1,
-flow of commit 43c4883, sign-off at 5bc93a7). What is still open is listed
-at the end of this guide under Open items.
+The block is not signed off. The partition's last build (flow of commit
+e79a46f, run record "cep_group with leaf-ordered chains, delay cells for
+hold and a changed-net repair") ends ``SIGNOFF FAIL`` on setup (2.0 ps on
+one scan input), one chain head's clock (52 ps from the port registers'
+mean) and 24 slew pins, and the top's last build (run yola_cep-facing-1,
+flow of commit 43c4883, sign-off at 5bc93a7) ends ``SIGNOFF OPEN`` with four
+slew pins pending, on the earlier partition. Figures for the top in this
+guide come from that earlier build. What is still open is listed at the end
+of this guide under Open items, and in ``signoff/pending``.
 
 Figures below name their run record and the commit of the run. The
 behaviour at the pins is specified in the Yola-CEP interface, and the
@@ -485,8 +489,11 @@ Open items
    The block is not signed off. Each row below stands until its cause is
    mended and the run that shows it is recorded.
 
-The rows of ``signoff/pending``, with their figures (run yola_cep-facing-1,
-flow of commit 43c4883, sign-off at 5bc93a7, and its project checks):
+The rows of ``signoff/pending``, with their figures. The partition's come
+from its build of flow e79a46f, the top's from run yola_cep-facing-1 (flow
+of commit 43c4883, sign-off at 5bc93a7), and the project checks' from that
+top build and the run record "Power by unit and class, and the two power
+figures":
 
 .. list-table::
    :header-rows: 1
@@ -495,30 +502,46 @@ flow of commit 43c4883, sign-off at 5bc93a7, and its project checks):
    * - pending row
      - figure
      - reason
+   * - ``cep_group:slack:setup/*``
+     - -2.0 ps at SS from ``scan_in[3]``; a later build's repair left the
+       read-back paths to ``cfg_rdata`` 38.1 ps short
+     - a late rule register at a chain's head, and repair estimates 50 to
+       60 ps optimistic on the read-back paths
+   * - ``cep_group:clocks:port_skew/*``
+     - one chain head 52 ps from the port registers' mean, against 50 ps
+     - the chains are stitched again leaf by leaf after the tree
+   * - ``cep_group:electrical:slew/*``
+     - 24 pins between 0.32 and 0.37 ns
+     - the repair's margin was taken on the cells' own, higher limits
+   * - ``*:rebuilt``
+     - no view committed in ``views/``
+     - views are committed with the first build that passes sign-off
    * - ``yola_cep:electrical:slew/*``
      - 4 pins over the 0.32 ns slew limit at SS in both modes, worst
        0.484 ns at ``u_regs/_1090_/A2``
-     - the nets of BUFx2 wire repeaters that the repair on the extracted
-       layout added on placement estimates, and that its full reroute made
-       longer than estimated
+     - wire repeaters that the earlier repair added on placement estimates
+       and its full reroute lengthened
    * - ``flat_timing``
      - setup -86.7 ps in ``func`` at SS across the hierarchy, hold met
-       (+3.1 ps at FF)
-     - one BUFx6f drives ``bc_data[70]`` (116 fF) to all four partitions,
-       and the wire inside ``u_group3`` to the first hold buffer, which the
-       partition's repair put ahead of its input buffer, ends with a
-       1,045 ps slew (352 ps of wire). The top's own timing reads that pin
-       through the partition's view and meets it
+       (+3.1 ps at FF); 441 partition pins over 320 ps at SS
+     - one BUFx6f drove ``bc_data[70]`` (116 fF) to all four partitions.
+       The top now buffers each partition's shared inputs, and the views
+       limit every input to 320 ps; not yet built
    * - ``power``
-     - one packet every 8 cycles with groups 2 and 3 off draws 46.2% of
-       full load in standard cells (9.70 of 21.00 mW at TT), against 45%
-     - not yet broken down by cell kind
+     - one packet every 8 cycles with groups 2 and 3 off draws 45.03% of
+       full load in standard cells (9.715 of 21.575 mW at TT), against 45%
+     - each enabled partition's root gate stays open between packets, and
+       broadcast hold buffers toggle in disabled partitions
    * - ``power_density``
      - the densest tile (1.55 W/mm2) is the front end's, 20 tiles west and
        6 north of the southeast corner
      - the keep-out's sensor belongs beside the hottest logic, and the
        floorplan has not yet followed the map (review finding B2 in the
        Yola-CEP design review)
+   * - ``clock_tree``
+     - four partition port registers over 30 ps from the mean after
+       routing, worst 32.1 ps
+     - the routed clock differs from the tree's estimate
 
 Other open items:
 

@@ -194,3 +194,25 @@ names its record.
      - 0 (deck passed)
      - 2,684 cell area, 66.1% utilization
      - yola_cep_facing_registers
+   * - cep_group-leaf-1
+     - cep_group
+     - flow e79a46f
+     - rebuild from the floorplan with leaf-ordered chains, delay cells for hold and three changed-net repair rounds, full sign-off: ``SIGNOFF FAIL`` (slack, clocks, electrical)
+     - -2.0 (sign-off), +4.2 (flow)
+     - -2.0
+     - +6.1 (FF, flow)
+     - 0
+     - 0 (deck passed)
+     - 3,670 cell area, 26,679 cells
+     - cep_group_leaf_chains_and_changed_net_repair
+   * - cep_group-leaf-2
+     - cep_group
+     - flow 2ef07c0
+     - repair rounds only, from the routed layout of cep_group-leaf-1; not finished (two nets left unrouted by the last round)
+     - -38.1 (flow)
+     - -203.7
+     - +6.1 (FF, flow)
+     - 
+     - not run
+     - 
+     - cep_group_leaf_chains_and_changed_net_repair
