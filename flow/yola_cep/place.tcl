@@ -44,6 +44,87 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 global_connect
 
+# Buffer each partition's share of the shared inputs
+# A net that feeds several partitions gets one buffer in front of each partition's pins, so that no driver
+# carries more than one partition's load over a long wire. The partition's view gives only a pin capacitance,
+# and a single repeater for all four partitions left a broadcast bit with a 1,045 ps slew inside u_group3, which
+# only flat timing saw. The clock is left to the tree builder, and the scan enable, which sign-off holds
+# constant, to repair. The buffers go in ahead of global placement, whose timing-driven repair otherwise chains
+# its own buffers from partition to partition, so that no net fed two partitions any more and a broadcast bit
+# reached u_group1 over 124 um of wire from one BUFx3 (a 520 ps slew at the pin).
+proc partition_buffer_location {name iterms offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] / double($dbu) - $offset}]
+  } else {
+    set x [expr {[$box xMax] / double($dbu) + $offset}]
+  }
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  return [list $x $y]
+}
+
+proc partition_loads {net} {
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(GROUP_MASTER) || ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {clk scan_en}} continue
+    dict lappend loads [$inst getName] $iterm
+  }
+  return $loads
+}
+
+proc buffer_partition_inputs {cell offset} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [partition_loads $net]
+    if {[dict size $loads] < 2} continue
+    foreach {name iterms} $loads {
+      set pins [lmap iterm $iterms {sta::find_pin "$name/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [partition_buffer_location $name $iterms $offset] \
+        -buffer_name partition_input
+      incr count
+    }
+  }
+  puts "place: $count partition input buffers inserted"
+}
+
+# Put the partition buffers back beside their pins
+# Global placement pulls them toward their drivers, and the nets behind them are kept out of repair.
+proc place_partition_buffers {offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match partition_input* [$inst getName]]} continue
+    set loads [partition_loads [[$inst findITerm Y] getNet]]
+    if {[dict size $loads] != 1} {
+      error "place: [$inst getName] drives [dict size $loads] partitions"
+    }
+    set name [lindex [dict keys $loads] 0]
+    lassign [partition_buffer_location $name [dict get $loads $name] $offset] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts "place: $count partition input buffers placed beside their pins"
+}
+
+buffer_partition_inputs $::env(GROUP_INPUT_BUFFER) 2.0
+
+# Keep repair off the nets between those buffers and the partitions
+foreach inst [$block getInsts] {
+  if {[string match partition_input* [$inst getName]]} {
+    set_dont_touch [sta::find_net [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+
 # Place globally
 # The top's own cells fill about 5% of the rows between the macros, so routability-driven placement has nothing
 # to gain here and is left out.
@@ -54,54 +135,7 @@ save_stage place_global
 insert_top_scan $::env(SCAN_DOMAINS) $::env(SCAN_CHAIN_LIMIT) $::env(SCAN_LAST_EXCLUDE)
 global_connect
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
-
-# Buffer each partition's share of the shared inputs
-# A net that feeds several partitions gets one buffer in front of each partition's pins, so that no driver
-# carries more than one partition's load over a long wire. The partition's view gives only a pin capacitance,
-# and a single repeater for all four partitions left a broadcast bit with a 1,045 ps slew inside u_group3, which
-# only flat timing saw. The clock is left to the tree builder, and the scan enable, which sign-off holds
-# constant, to repair.
-proc buffer_partition_inputs {cell offset} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set loads [dict create]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne $::env(GROUP_MASTER) || ![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] in {clk scan_en}} continue
-      dict lappend loads [$inst getName] $iterm
-    }
-    if {[dict size $loads] < 2} continue
-    foreach {name iterms} $loads {
-      set box [[$block findInst $name] getBBox]
-      set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-      set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-      if {$x < ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMin] / double($dbu) - $offset}]
-      } else {
-        set x [expr {[$box xMax] / double($dbu) + $offset}]
-      }
-      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-      set pins [lmap iterm $iterms {sta::find_pin "$name/[[$iterm getMTerm] getName]"}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name partition_input
-      incr count
-    }
-  }
-  puts "place: $count partition input buffers inserted"
-}
-buffer_partition_inputs $::env(GROUP_INPUT_BUFFER) 2.0
-
-# Keep repair off the nets between those buffers and the partitions
-foreach inst [$block getInsts] {
-  if {[string match partition_input* [$inst getName]]} {
-    set_dont_touch [sta::find_net [[[$inst findITerm Y] getNet] getName]]
-  }
-}
+place_partition_buffers 2.0
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
