@@ -34,8 +34,11 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-# The procedures that write views serve only the view stages, which name them.
-STAGE_COMMON = $(filter-out $(PROJECT_ROOT)/flow/common/pin_loads.tcl,$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
+# The procedures that write views serve only the view stages, and the repair rounds only the repair stages, which
+# name them.
+STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl eco_rounds.tcl), \
+	$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
+ECO_COMMON = $(call src,$(PROJECT_ROOT)/flow/common/eco_rounds.tcl)
 GROUP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/cep_group/config.mk \
 	$(PROJECT_ROOT)/constraints/cep_group.sdc)
 
@@ -122,7 +125,8 @@ GROUP_ECO = ECO_ROUNDS=4 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 
-$(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl)
+$(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl) \
+		$(ECO_COMMON)
 	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(GROUP_ECO)
 
@@ -277,7 +281,7 @@ TOP_ECO = ECO_ROUNDS=3 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 yola_cep-eco: $(BUILD)/yola_cep/eco.odb
 
 $(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/eco.tcl) \
-		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl)
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl) $(ECO_COMMON)
 	$(call stage,yola_cep,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ECO)
 
 # Fill, the final database and the GDS with the routed partition's layout

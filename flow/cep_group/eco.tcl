@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/eco_rounds.tcl
 source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
@@ -151,28 +152,14 @@ extract_apart ${stage}_routed
 report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 
-# Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets again
-# and extracts once more. Unchanged nets keep their wires and their extracted parasitics during repair, and only the
-# changed ones are estimated from placement, so small margins serve. A round that changes no cell and no net ends the
-# loop, because a pin swap alone changes nets. With every signal routed again instead (ECO_REROUTE set to all), the
-# clock wires moved too: a round at margins of 25% of slew, 10 ps of setup and 20 ps of hold left setup 42.1 ps short
-# and a port register 38.0 ps from the registers' mean arrival. The hold margin also covers hold read flat at the top,
-# a few ps worse than on the partition alone.
-set spef $build_dir/reports/${stage}_routed.spef
-set round 0
-while {$round < $::env(ECO_ROUNDS)} {
-  incr round
-  set label ${stage}_round$round
-  set snapshot [eco_snapshot]
-  global_route -start_incremental
+# Level edits ahead of each round's repair
+# The first round trades late chain ends. Every round strengthens the clock leaves with the slowest edges: a few
+# rule-register leaves run long wires to their flops, whose clock slew at TT was just over the 60 ps limit. Their
+# buffers go up to the largest size, which also moves those flops' clock a little earlier.
+proc prepare_round {label round} {
   if {$round == 1} {
     fix_chain_ends $::env(SCAN_CHAINS) 25.0
   }
-
-  # Strengthen the clock leaves with the slowest edges
-  # A few rule-register leaves run long wires to their flops, whose clock slew at TT was just over the 60 ps
-  # limit. Their buffers go up to the largest size, which also moves those flops' clock a little earlier.
   set leaves [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
@@ -190,45 +177,16 @@ while {$round < $::env(ECO_ROUNDS)} {
     replace_cell $cell BUFx16f_ASAP7_75t_L
     puts "$label: $name from $master to BUFx16f_ASAP7_75t_L"
   }
-
-  # Repair slew, setup and hold
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  repair_hold $::env(ECO_HOLD_MARGIN)
-  eco_legalize $snapshot
-  lassign [eco_changes $snapshot] changed dirty
-  puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
-  if {![llength $changed] && ![llength $dirty]} {
-    global_route -end_incremental
-    break
-  }
-  # Take up every signal wire once global routing has followed the changes
-  # Taken up first, every net would count as changed there, and incremental global routing of all of them ran
-  # on one thread for over 17 minutes.
-  if {$::env(ECO_REROUTE) eq "all"} {
-    global_route -end_incremental
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -start_incremental
-    set dirty {}
-  }
-  set violations [eco_route $label $dirty]
-  if {$violations} {
-    puts "$label: WARNING $violations routing violations left, listed in $build_dir/reports/${label}_drc.rpt"
-  }
-  extract_apart $label
-  set spef $build_dir/reports/$label.spef
-  report_port_registers $label
-  report_stage_timing $label
-  if {[electrical_violations] == 0 && [sta::worst_slack -min -corner fast] >= 0
-      && [sta::worst_slack -max -corner slow] >= 0} {
-    puts "$label: clean"
-    break
-  }
 }
+
+# Repair in rounds until clean
+# The rounds are those of flow/common/eco_rounds.tcl. With every signal routed again instead of the changed nets
+# (ECO_REROUTE set to all), the clock wires moved too: a round at margins of 25% of slew, 10 ps of setup and 20 ps of
+# hold left setup 42.1 ps short and a port register 38.0 ps from the registers' mean arrival. The hold margin also
+# covers hold read flat at the top, a few ps worse than on the partition alone. Routing violations left are listed
+# for sign-off rather than stopping the stage.
+set spef [eco_rounds $stage $::env(ECO_ROUNDS) -prepare prepare_round -report report_port_registers \
+  -reroute $::env(ECO_REROUTE) -violations warn -clean_setup 1]
 check_placement -verbose
 report_cell_mix
 

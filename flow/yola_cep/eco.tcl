@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/eco_rounds.tcl
 source $::env(FLOW_DIR)/common/extract.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
 source $::env(FLOW_DIR)/yola_cep/keepout.tcl
@@ -15,6 +16,10 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+
+# Hold every net to the sign-off slew limit
+# The cells' own limits lie above 320 ps, so repair at a 10% margin of them left pins over 0.32 ns.
+set_max_transition 320 [current_design]
 
 # Find the partitions and their latency
 set partitions {}
@@ -37,47 +42,21 @@ report_stage_timing eco_routed
 # As in global route, because sign-off holds it constant.
 set scan_nets [lmap net [tree_nets [[$block findBTerm scan_en] getNet]] {sta::find_net [$net getName]}]
 
-# Repair in rounds until clean
-# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets again
-# and extracts once more. Unchanged nets keep their extracted parasitics during repair, and only the changed ones are
-# estimated from placement, so small margins serve. A round that changes no cell and no net ends the loop.
-set spef $build_dir/reports/eco_routed.spef
-set round 0
-while {$round < $::env(ECO_ROUNDS)} {
-  incr round
-  set label eco_round$round
-  set snapshot [eco_snapshot]
-  set_dont_touch $scan_nets
-  global_route -start_incremental
-
-  # Level the partitions with the registers facing them
-  rebalance_partitions $partitions $latencies
-
-  # Repair slew, load, setup and hold
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-  repair_hold $::env(ECO_HOLD_MARGIN)
-  unset_dont_touch $scan_nets
-  eco_legalize $snapshot
-  lassign [eco_changes $snapshot] changed dirty
-  puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
-  if {![llength $changed] && ![llength $dirty]} {
-    global_route -end_incremental
-    break
-  }
-  set violations [eco_route $label $dirty]
-  if {$violations} {
-    error "$label: $violations routing or antenna violations left, listed in $build_dir/reports/${label}_drc.rpt"
-  }
-  extract_apart $label
-  set spef $build_dir/reports/$label.spef
-  report_clock_tree $label $partitions $latencies
-  report_stage_timing $label
-  if {[electrical_violations] == 0 && [sta::worst_slack -min -corner fast] >= 0} {
-    puts "$label: clean"
-    break
-  }
+# Level the partitions with the registers facing them ahead of each round's repair
+proc prepare_round {label round} {
+  rebalance_partitions $::partitions $::latencies
 }
+
+proc report_round {label} {
+  report_clock_tree $label $::partitions $::latencies
+}
+
+# Repair in rounds until clean
+# The rounds are those of flow/common/eco_rounds.tcl, with the scan enable's tree kept out. A round that leaves a
+# routing violation stops the stage. Setup is not asked of a clean round, because the flow times scan_en, which
+# sign-off holds constant, against pclk.
+set spef [eco_rounds eco $::env(ECO_ROUNDS) -prepare prepare_round -report report_round -dont_touch $scan_nets \
+  -reroute changed -violations error -clean_setup 0]
 check_placement -verbose
 check_keepout_layout eco
 report_cell_mix

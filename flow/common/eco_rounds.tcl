@@ -1,0 +1,162 @@
+# Repair on the routed layout in rounds, for both levels
+#
+# Each round repairs on the extracted layout, legalizes only the new and resized cells, routes only their nets again
+# and extracts once more in a session of its own. Unchanged nets keep their wires and their extracted parasitics
+# during repair, and only the changed ones are estimated from placement, so small margins serve. A round that changes
+# no cell and no net ends the loop, because a pin swap alone changes nets. So does a clean round: no slew or load
+# violation, hold met at FF and, where the level asks for it, setup met at SS.
+#
+# Options:
+#   -prepare CMD      run with the round's label and number once incremental global routing has started, ahead of
+#                     the repair (the level's own edits)
+#   -report CMD       run with the round's label after each extraction, ahead of the timing report
+#   -dont_touch NETS  nets kept out of the repair (STA nets)
+#   -reroute MODE     changed: route only the changed nets; all: take up every signal wire once global routing has
+#                     followed the changes
+#   -violations MODE  error or warn when routing or antenna violations are left
+#   -clean_setup 0|1  whether a clean round needs setup met at SS
+# Returns the last round's SPEF, or the routed layout's when no round routed anything.
+proc eco_rounds {stage rounds args} {
+  array set option {-prepare {} -report {} -dont_touch {} -reroute changed -violations error -clean_setup 1}
+  foreach {name value} $args {
+    if {![info exists option($name)]} {
+      error "eco_rounds: unknown option $name"
+    }
+    set option($name) $value
+  }
+  if {$option(-reroute) ni {changed all} || $option(-violations) ni {error warn}} {
+    error "eco_rounds: -reroute is changed or all, -violations error or warn"
+  }
+  set block [ord::get_db_block]
+  set spef $::build_dir/reports/${stage}_routed.spef
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set label ${stage}_round$round
+    set snapshot [eco_snapshot]
+    if {[llength $option(-dont_touch)]} {
+      set_dont_touch $option(-dont_touch)
+    }
+    global_route -start_incremental
+    if {$option(-prepare) ne ""} {
+      {*}$option(-prepare) $label $round
+    }
+
+    # Repair slew, load, setup and hold
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_hold $::env(ECO_HOLD_MARGIN)
+    if {[llength $option(-dont_touch)]} {
+      unset_dont_touch $option(-dont_touch)
+    }
+    eco_legalize $snapshot
+    lassign [eco_changes $snapshot] changed dirty
+    puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
+    if {![llength $changed] && ![llength $dirty]} {
+      global_route -end_incremental
+      break
+    }
+
+    # Take up every signal wire once global routing has followed the changes
+    # Taken up first, every net would count as changed there, and incremental global routing of all of them ran
+    # on one thread for over 17 minutes.
+    if {$option(-reroute) eq "all"} {
+      global_route -end_incremental
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -start_incremental
+      set dirty {}
+    }
+    set violations [route_round $label $dirty]
+    if {$violations} {
+      set message "$label: $violations routing or antenna violations left, listed in\
+        $::build_dir/reports/${label}_drc.rpt"
+      if {$option(-violations) eq "error"} {
+        error $message
+      }
+      puts "WARNING $message"
+    }
+    extract_apart $label
+    set spef $::build_dir/reports/$label.spef
+    if {$option(-report) ne ""} {
+      {*}$option(-report) $label
+    }
+    report_stage_timing $label
+    if {[electrical_violations] == 0 && [sta::worst_slack -min -corner fast] >= 0
+        && (!$option(-clean_setup) || [sta::worst_slack -max -corner slow] >= 0)} {
+      puts "$label: clean"
+      break
+    }
+  }
+  return $spef
+}
+
+# Route a round's changed nets, and again with the nets whose pins lost their access
+# The router can stop on a pin of an untouched net when a new neighbour has left it without an access point
+# (DRT-1231). That pin's net is taken up too and the route runs again, up to five times. A route that ran after
+# such a stop kept 142 violations through all its passes on nets that it had not been given, so the nets of the
+# violations left are then taken up and routed again, up to twice.
+proc route_round {label dirty} {
+  set block [ord::get_db_block]
+  set attempt 1
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {eco_route $label $dirty} result]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$result ne "DRT-1231" || ![llength $pins] || $attempt == 5} {
+      error $result
+    }
+    incr attempt
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$label: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+      puts "$label: $pin has no access point, its net [$net getName] routed again"
+      lappend dirty $net
+    }
+    set dirty [lsort -unique $dirty]
+  }
+
+  # Route the nets of the violations left again
+  for {set pass 1} {$result > 0 && $pass <= 2} {incr pass} {
+    set nets [violation_nets $::build_dir/reports/${label}_drc.rpt]
+    if {![llength $nets]} {
+      break
+    }
+    puts "$label: $result violations left, [llength $nets] of their nets routed again"
+    global_route -start_incremental
+    set label ${label}_clean$pass
+    set result [eco_route $label $nets]
+  }
+  return $result
+}
+
+# List the signal nets of a router's violation report
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {line name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\/ /} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: the violation report $report names a net $name that the design lacks"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
