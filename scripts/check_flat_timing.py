@@ -220,6 +220,19 @@ def read_slacks(path):
     return slacks
 
 
+def read_groups(path):
+    groups = []
+    for line in gl.need_file(path, "port group report").read_text().splitlines():
+        found = re.match(r"(\w+) (setup|hold) (\d+) (none|-?[0-9.]+)$", line)
+        if not found:
+            raise gl.CheckError(f"cannot read the port group line '{line}' of {path}")
+        slack = None if found.group(4) == "none" else float(found.group(4))
+        groups.append((found.group(1), found.group(2), int(found.group(3)), slack))
+    if len(groups) != 14:
+        raise gl.CheckError(f"{path} holds {len(groups)} of 14 port group figures")
+    return groups
+
+
 def main(check):
     parser = argparse.ArgumentParser(description="Time both levels' netlists as one design")
     parser.add_argument("--netlist", required=True, help="the top's database or netlist")
@@ -296,6 +309,11 @@ def main(check):
                 raise gl.CheckError(f"the session for {mode} at {corner} stopped early "
                                     f"(log {work}/{mode}_{corner}.log)")
             slacks = read_slacks(Path(f"{prefix}.slack.rpt"))
+            for group, kind, pins, slack in read_groups(Path(f"{prefix}.groups")):
+                if not pins and f"no partition pins in the {group} group" not in problems:
+                    problems.append(f"no partition pins in the {group} group")
+                figure = "no timed path" if slack is None else f"worst slack {slack:.1f} ps"
+                check.say(f"{mode} {corner} {kind} through the {group} pins ({pins}): {figure}")
             if corner in top_spef and corner in group_spef:
                 for kind, names in gl.read_annotation(Path(f"{prefix}.annotation.rpt"), top, blocks).items():
                     if names:

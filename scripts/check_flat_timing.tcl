@@ -121,6 +121,35 @@ report_tns -max -digits 1 >> $prefix.slack.rpt
 report_worst_slack -min -digits 1 >> $prefix.slack.rpt
 report_tns -min -digits 1 >> $prefix.slack.rpt
 
+# Report the worst slack through each group of partition pins
+set port_groups {
+  broadcast {bc_*}
+  enable {grp_enable}
+  configuration {cfg_valid cfg_write cfg_addr* cfg_wdata*}
+  read_data {cfg_rdata*}
+  results {grp_match* grp_valid}
+  scan_in {scan_in*}
+  scan_out {scan_out*}
+}
+set out [open $prefix.groups w]
+foreach {name patterns} $port_groups {
+  set pins {}
+  foreach instance $partitions {
+    foreach pattern $patterns {
+      set pins [concat $pins [get_pins -quiet $instance/$pattern]]
+    }
+  }
+  foreach {kind delay} {setup max hold min} {
+    set paths {}
+    if {[llength $pins]} {
+      set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    }
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $out "$name $kind [llength $pins] $slack"
+  }
+}
+close $out
+
 # List the clock pins of the registers among the points
 proc clock_pins {points} {
   set pins {}
