@@ -126,7 +126,7 @@ GROUP_ECO = ECO_ROUNDS=4 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 
 $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/eco.tcl) \
-		$(ECO_COMMON)
+		$(ECO_COMMON) $(call src,$(PROJECT_ROOT)/flow/cep_group/access_nets.txt)
 	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(GROUP_ECO)
 

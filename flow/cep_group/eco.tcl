@@ -152,12 +152,35 @@ extract_apart ${stage}_routed
 report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 
+# Delay the port registers that the routed clock left early
+# The clock-control registers ahead of the root gate sit on the ungated clock, and routing left them 32.5 ps
+# before the registers' mean at SS, where the plan allows 30 ps. Each leaf net whose port registers lie more
+# than the window before the mean gets one buffer ahead of them.
+proc delay_early_port_registers {label window} {
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {$offset < -$window} {
+      dict lappend groups [[sta::sta_to_db_pin $pin] getNet] $pin
+    }
+  }
+  dict for {net pins} $groups {
+    set name clkbuf_port_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name $name -load_pins $pins
+    puts "$label: [llength $pins] port registers on [$net getName] over $window ps early, delayed by $name"
+  }
+}
+
 # Level edits ahead of each round's repair
-# The first round trades late chain ends. Every round strengthens the clock leaves with the slowest edges: a few
-# rule-register leaves run long wires to their flops, whose clock slew at TT was just over the 60 ps limit. Their
-# buffers go up to the largest size, which also moves those flops' clock a little earlier.
+# The first round delays early port registers and trades late chain ends. Every round strengthens the clock leaves
+# with the slowest edges: a few rule-register leaves run long wires to their flops, whose clock slew at TT was just
+# over the 60 ps limit. Their buffers go up to the largest size, which also moves those flops' clock a little
+# earlier.
 proc prepare_round {label round} {
   if {$round == 1} {
+    delay_early_port_registers $label 25.0
     fix_chain_ends $::env(SCAN_CHAINS) 25.0
   }
   set leaves [dict create]
@@ -186,7 +209,7 @@ proc prepare_round {label round} {
 # covers hold read flat at the top, a few ps worse than on the partition alone. Routing violations left are listed
 # for sign-off rather than stopping the stage.
 set spef [eco_rounds $stage $::env(ECO_ROUNDS) -prepare prepare_round -report report_port_registers \
-  -reroute $::env(ECO_REROUTE) -violations warn -clean_setup 1]
+  -reroute $::env(ECO_REROUTE) -violations warn -clean_setup 1 -access_nets $::env(FLOW_DIR)/cep_group/access_nets.txt]
 check_placement -verbose
 report_cell_mix
 

@@ -15,9 +15,11 @@
 #                     followed the changes
 #   -violations MODE  error or warn when routing or antenna violations are left
 #   -clean_setup 0|1  whether a clean round needs setup met at SS
+#   -access_nets FILE nets routed again in a given round beyond the changed ones, one 'ROUND NET' a line
 # Returns the last round's SPEF, or the routed layout's when no round routed anything.
 proc eco_rounds {stage rounds args} {
-  array set option {-prepare {} -report {} -dont_touch {} -reroute changed -violations error -clean_setup 1}
+  array set option {-prepare {} -report {} -dont_touch {} -reroute changed -violations error -clean_setup 1
+    -access_nets {}}
   foreach {name value} $args {
     if {![info exists option($name)]} {
       error "eco_rounds: unknown option $name"
@@ -28,6 +30,7 @@ proc eco_rounds {stage rounds args} {
     error "eco_rounds: -reroute is changed or all, -violations error or warn"
   }
   set block [ord::get_db_block]
+  set access [read_access_nets $option(-access_nets)]
   set spef $::build_dir/reports/${stage}_routed.spef
   for {set round 1} {$round <= $rounds} {incr round} {
     set label ${stage}_round$round
@@ -50,6 +53,20 @@ proc eco_rounds {stage rounds args} {
     eco_legalize $snapshot
     lassign [eco_changes $snapshot] changed dirty
     puts "$label: [llength $changed] cells new, resized or moved, [llength $dirty] nets to route again"
+    if {[llength $changed]} {
+      set neighbours [neighbour_nets $changed $dirty]
+      puts "$label: [llength $neighbours] nets of their neighbours routed again too"
+      lappend dirty {*}$neighbours
+    }
+    foreach name [expr {[dict exists $access $round] ? [dict get $access $round] : {}}] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$label: the access net $name is not in the design"
+      }
+      puts "$label: $name routed again, as listed in $option(-access_nets)"
+      lappend dirty $net
+    }
+    set dirty [lsort -unique $dirty]
     if {![llength $changed] && ![llength $dirty]} {
       global_route -end_incremental
       break
@@ -92,38 +109,34 @@ proc eco_rounds {stage rounds args} {
   return $spef
 }
 
-# Route a round's changed nets, and again with the nets whose pins lost their access
-# The router can stop on a pin of an untouched net when a new neighbour has left it without an access point
-# (DRT-1231). That pin's net is taken up too and the route runs again, up to five times. A route that ran after
-# such a stop kept 142 violations through all its passes on nets that it had not been given, so the nets of the
-# violations left are then taken up and routed again, up to twice.
+# Route a round's changed nets
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231). Routed again in the
+# same session after such a stop, 142 violations stayed through every pass, even with their nets taken up, so
+# the stage stops instead and names the net. Listed under -access_nets with its round, that net is routed again
+# in that round of the next run, which repeats the earlier rounds exactly. Violations left otherwise get their
+# nets taken up and routed again, up to twice.
 proc route_round {label dirty} {
-  set block [ord::get_db_block]
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {eco_route $label $dirty} result]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  utl::teeStringBegin
+  set failed [catch {eco_route $label $dirty} result]
+  set log [utl::teeStringEnd]
+  if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$result ne "DRT-1231" || ![llength $pins] || $attempt == 5} {
-      error $result
-    }
-    incr attempt
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      set separator [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-      if {$inst eq "NULL"} {
-        error "$label: no instance for the pin $pin"
+    if {$result eq "DRT-1231" && [llength $pins]} {
+      set block [ord::get_db_block]
+      set names {}
+      foreach {line pin} $pins {
+        set separator [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$separator + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "$label: the router found no access point at $pin, which has no net"
+        }
+        lappend names [[$iterm getNet] getName]
       }
-      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-      puts "$label: $pin has no access point, its net [$net getName] routed again"
-      lappend dirty $net
+      error "$label: the router found no access point at [lmap {line pin} $pins {set pin}], on the nets\
+        [lsort -unique $names]: list them with this round under -access_nets"
     }
-    set dirty [lsort -unique $dirty]
+    error $result
   }
 
   # Route the nets of the violations left again
@@ -138,6 +151,72 @@ proc route_round {label dirty} {
     set result [eco_route $label $nets]
   }
   return $result
+}
+
+# List the signal nets of the cells beside changed ones
+# A new or moved cell can leave its neighbours' pins without the access that their wires use. The nets of the
+# cells on either side of a changed one in its row, clock nets left out, are routed again with the changed ones.
+proc neighbour_nets {changed dirty} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x $inst]
+  }
+  set wanted [dict create]
+  foreach name $changed {
+    dict set wanted $name 1
+  }
+  set skip [dict create]
+  foreach net $dirty {
+    dict set skip [$net getName] 1
+  }
+  set nets [dict create]
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      if {![dict exists $wanted [[lindex $cells $index 1] getName]]} continue
+      foreach side [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$side < 0 || $side >= [llength $cells]} continue
+        foreach iterm [[lindex $cells $side 1] getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [dict exists $skip [$net getName]]} continue
+          if {[llength [lsearch -all -inline -exact [lmap other [$net getITerms] {[$other getMTerm] getName}] CLK]]
+              || [is_clock_net $net]} continue
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc is_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {*clkbuf*} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the nets to route again in given rounds
+proc read_access_nets {file} {
+  set access [dict create]
+  if {$file eq ""} {
+    return $access
+  }
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^\s*(\d+)\s+(\S+)\s*$} $line -> round name]} {
+      error "eco: cannot read the line '$line' of $file"
+    }
+    dict lappend access $round $name
+  }
+  close $channel
+  return $access
 }
 
 # List the signal nets of a router's violation report
