@@ -281,7 +281,8 @@ TOP_ECO = ECO_ROUNDS=3 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 yola_cep-eco: $(BUILD)/yola_cep/eco.odb
 
 $(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/eco.tcl) \
-		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl) $(ECO_COMMON)
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl) $(ECO_COMMON) \
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/access_nets.txt)
 	$(call stage,yola_cep,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ECO)
 
 # Fill, the final database and the GDS with the routed partition's layout

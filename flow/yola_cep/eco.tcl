@@ -56,7 +56,7 @@ proc report_round {label} {
 # routing violation stops the stage. Setup is not asked of a clean round, because the flow times scan_en, which
 # sign-off holds constant, against pclk.
 set spef [eco_rounds eco $::env(ECO_ROUNDS) -prepare prepare_round -report report_round -dont_touch $scan_nets \
-  -reroute changed -violations error -clean_setup 0]
+  -reroute changed -violations error -clean_setup 0 -access_nets $::env(FLOW_DIR)/yola_cep/access_nets.txt]
 check_placement -verbose
 check_keepout_layout eco
 report_cell_mix
