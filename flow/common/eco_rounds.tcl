@@ -35,6 +35,16 @@ proc eco_rounds {stage rounds args} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set label ${stage}_round$round
     set snapshot [eco_snapshot]
+
+    # Estimate from placement only the nets that repair changes
+    # With extracted parasitics alone, repair took each net that it changed as a wire-load model, which the kit
+    # lacks (EST-0027), and so saw no wire on it: the read-back paths to cfg_rdata looked 50 to 60 ps better than
+    # they were, and rebuffering failed (RSZ-0075). The placement estimate is made first and the extracted
+    # parasitics are read over it.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
     if {[llength $option(-dont_touch)]} {
       set_dont_touch $option(-dont_touch)
     }
