@@ -116,12 +116,12 @@ $(BUILD)/cep_group/route.odb: $(BUILD)/cep_group/grt.odb $(call src,$(PROJECT_RO
 	$(call stage,cep_group,route) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 # Repair on the extracted layout and route the changes again
-# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. Each round routes only the
-# changed nets, so the margins cover only the placement estimates of those nets. Setup keeps 30 ps, because on
-# the read-back paths to cfg_rdata those estimates were 50 to 60 ps optimistic, and with 5 ps three rounds left
-# setup 38.1 ps short.
+# Clock leaves with a sink slew over ECO_CLOCK_SLEW ps at SS get larger buffers. Repair re-estimates every net
+# from placement, and on the routed partition those estimates read the 200 worst endpoints' setup slack 55.7 ps
+# better than the extraction (median), so setup keeps 60 ps. With 30 ps, two rounds ended 21.3 ps short on the
+# read-back paths to cfg_rdata.
 ECO_CLOCK_SLEW ?= 60
-GROUP_ECO = ECO_ROUNDS=4 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=6
+GROUP_ECO = ECO_ROUNDS=4 ECO_REROUTE=changed ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=60 ECO_HOLD_MARGIN=6
 
 cep_group-eco: $(BUILD)/cep_group/eco.odb
 

@@ -36,11 +36,11 @@ proc eco_rounds {stage rounds args} {
     set label ${stage}_round$round
     set snapshot [eco_snapshot]
 
-    # Estimate from placement only the nets that repair changes
+    # Give repair a placement estimate
     # With extracted parasitics alone, repair took each net that it changed as a wire-load model, which the kit
-    # lacks (EST-0027), and so saw no wire on it: the read-back paths to cfg_rdata looked 50 to 60 ps better than
-    # they were, and rebuffering failed (RSZ-0075). The placement estimate is made first and the extracted
-    # parasitics are read over it.
+    # lacks (EST-0027), and so saw no wire on it. With an estimate made, repair estimates every net from placement
+    # again, and the setup margin covers how much better those estimates read than the extraction. The extracted
+    # parasitics are read over the estimate for the level's own edits ahead of repair.
     estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
