@@ -72,11 +72,11 @@ The insertion delay and skew at the port registers are:
      - run
    * - partition: mean clock arrival of its 232 port registers behind its
        ``clk`` pin
-     - 418.2 ps at SS, 244.5 ps at FF, 307.5 ps at TT
-     - cep_group-signoff-3 (446a8e5)
-   * - partition: port registers from their mean
-     - within 24.7 ps at SS
-     - cep_group-signoff-3 (446a8e5)
+     - 422.5 ps at SS, 247.3 ps at FF, 310.8 ps at TT
+     - cep_group-leaf-8 (cda6563)
+   * - partition: port registers from the registers' mean
+     - within 16.3 ps at SS, ``clk`` skew 100.8 ps at SS and 71.1 ps at FF
+     - cep_group-leaf-8 (cda6563)
    * - top: mean arrival of ``clk`` at its registers
      - 731.2 ps at SS, on the extracted layout
      - yola_cep-facing-1 (43c4883)
@@ -92,10 +92,12 @@ The insertion delay and skew at the port registers are:
        the partitions' port registers lie 10.6 to 16.5 ps behind
      - yola_cep-facing-1 (43c4883)
 
-The first five rows are from the run records "cep_group rebuilt from a clean
-build folder, with one repair round" (section Hand-off views) and "yola_cep
-on the rebuilt partition, balanced against its facing registers, with its
-repair". The last is that record's flat timing. No run record gives the
+The first two rows are from the run record "cep_group repair rounds: pin
+access, early port registers and the estimates of changed nets" (the
+partition's views and the project's clock-tree check), the next three from
+"yola_cep on the rebuilt partition, balanced against its facing registers,
+with its repair", on the earlier partition, and the last is that record's
+flat timing. No run record gives the
 insertion delay and skew of ``pclk``, which is an open item.
 
 Port budgets count from the mean clock arrival at the registers, not from
@@ -198,6 +200,49 @@ arcs.
 The partition's ports are registered on both sides. Its inputs arrive by 55%
 of the period and its outputs leave by 35%, both from the mean arrival of the
 partition's registers (the Yola-CEP specification, section Partition ports).
+Every group gets the same external delays, with 0 ps as the minimum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - partition pins
+     - direction
+     - ``func`` (1.0 ns)
+     - ``shift`` (10 ns)
+   * - ``bc_*`` (broadcast), ``grp_enable``
+     - in
+     - 550 ps
+     - 5.5 ns
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 550 ps
+     - 5.5 ns
+   * - ``cfg_rdata``
+     - out
+     - 650 ps
+     - 6.5 ns
+   * - ``grp_match``, ``grp_valid``
+     - out
+     - 650 ps
+     - 6.5 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 550 ps, 650 ps (held off by ``scan_en``)
+     - 5.5 ns, 6.5 ns
+
+The budgets hold because the top delivers each partition's ``clk`` pin early
+by the partition's insertion delay, so that a top register and the partition
+register facing it share one clock arrival, and because each partition's
+share of a broadcast bit has its own buffer beside the partition's pins. A
+broadcast bit then spends the top register's clock-to-output, the wire along
+the channel and one buffer of its 550 ps, and a result leaves the partition
+by its output register and the pin's buffer within 350 ps.
+
+The flat timing check (``make checks-top-flat_timing``) reports the worst
+setup and hold slack through each of these groups in each mode and corner.
+It has not yet run on a top built on this flow's partition, so no slack per
+group is given here.
 
 Pin map
 -------
@@ -490,10 +535,10 @@ Open items
    mended and the run that shows it is recorded.
 
 The rows of ``signoff/pending``, with their figures. The partition's come
-from its build of flow e79a46f, the top's from run yola_cep-facing-1 (flow
-of commit 43c4883, sign-off at 5bc93a7), and the project checks' from that
-top build and the run record "Power by unit and class, and the two power
-figures":
+from its build of flow cda6563 (cep_group-leaf-8), the top's from run
+yola_cep-facing-1 (flow of commit 43c4883, sign-off at 5bc93a7), and the
+project checks' from that top build and the run record "Power by unit and
+class, and the two power figures":
 
 .. list-table::
    :header-rows: 1
@@ -503,16 +548,11 @@ figures":
      - figure
      - reason
    * - ``cep_group:slack:setup/*``
-     - -2.0 ps at SS from ``scan_in[3]``; a later build's repair left the
-       read-back paths to ``cfg_rdata`` 38.1 ps short
-     - a late rule register at a chain's head, and repair estimates 50 to
-       60 ps optimistic on the read-back paths
-   * - ``cep_group:clocks:port_skew/*``
-     - one chain head 52 ps from the port registers' mean, against 50 ps
-     - the chains are stitched again leaf by leaf after the tree
-   * - ``cep_group:electrical:slew/*``
-     - 24 pins between 0.32 and 0.37 ns
-     - the repair's margin was taken on the cells' own, higher limits
+     - -2.4 ps at SS from ``cfg_addr_q[0]`` to ``cfg_rdata[10]``
+     - the repair times every net from placement estimates, which read the
+       worst endpoints 55.7 ps better than the extraction (median), and its
+       60 ps margin left this path, whose last buffer drives 30.5 fF of
+       wire, short
    * - ``*:rebuilt``
      - no view committed in ``views/``
      - views are committed with the first build that passes sign-off
@@ -525,8 +565,8 @@ figures":
      - setup -86.7 ps in ``func`` at SS across the hierarchy, hold met
        (+3.1 ps at FF); 441 partition pins over 320 ps at SS
      - one BUFx6f drove ``bc_data[70]`` (116 fF) to all four partitions.
-       The top now buffers each partition's shared inputs, and the views
-       limit every input to 320 ps; not yet built
+       The top now buffers each partition's shared inputs beside its pins,
+       and the views limit every input to 320 ps; not yet built
    * - ``power``
      - one packet every 8 cycles with groups 2 and 3 off draws 45.03% of
        full load in standard cells (9.715 of 21.575 mW at TT), against 45%
@@ -538,10 +578,6 @@ figures":
      - the keep-out's sensor belongs beside the hottest logic, and the
        floorplan has not yet followed the map (review finding B2 in the
        Yola-CEP design review)
-   * - ``clock_tree``
-     - four partition port registers over 30 ps from the mean after
-       routing, worst 32.1 ps
-     - the routed clock differs from the tree's estimate
 
 Other open items:
 

@@ -216,3 +216,25 @@ names its record.
      - not run
      - 
      - cep_group_leaf_chains_and_changed_net_repair
+   * - cep_group-leaf-4 to cep_group-leaf-7
+     - cep_group
+     - flow 7300f06 to 4135318
+     - repair rounds only, from the routed layout of cep_group-leaf-1; each stopped once its cause was found (router stop on a pin without access, violations left after an in-session retry, changed nets without wire in repair)
+     - -20.8 (flow, leaf-7 round 1)
+     - -52.6
+     - +0.4 (FF, flow)
+     - 
+     - 0 (router)
+     - 
+     - cep_group_repair_estimates_and_access_points
+   * - cep_group-leaf-8
+     - cep_group
+     - flow cda6563, sign-off on the pending rows of 964706a
+     - repair rounds from the routed layout of cep_group-leaf-1 with 60 ps of setup margin, fill, GDS, views, full sign-off with ``--record``: ``SIGNOFF OPEN`` (slack, rebuilt)
+     - -2.4
+     - -2.4
+     - +6.1 (FF)
+     - 
+     - 0 (deck passed)
+     - 3,685 cell area, 55.2% utilization
+     - cep_group_repair_estimates_and_access_points

@@ -19,30 +19,34 @@ table (`doc/design_review.rst`) and the chip integration guide
 
 ## Status
 
-**The design is not signed off.** The partition was rebuilt with this
-flow's changes, and its layout of record is now the first build of commit
-e79a46f, which ends `SIGNOFF FAIL` on three items that the later commits
-address. The top has not been rebuilt on it, so the top's figures still come
-from its earlier build (flow of commit 43c4883, on the earlier partition).
+**The design is not signed off.** The partition was rebuilt on this flow's
+repair rounds (flow of commit cda6563) and misses setup by 2.4 ps on one
+path, which with the uncommitted views is all it has open. The top has not been rebuilt on that
+partition, so the top's figures still come from its earlier build (flow of
+commit 43c4883, on the earlier partition).
 
-- Partition, flow of e79a46f: `SIGNOFF FAIL` with 26 checks passed. Setup
-  misses by 2.0 ps on one scan input, one chain's head lies 52 ps from the
-  port registers' mean (limit 50), and 24 pins lie between 0.32 and 0.37 ns.
-  DRC and LVS pass, hold is +6.1 ps. The repair now holds every net to
-  320 ps and trades late chain ends (2ef07c0); a build with that repair
-  ended 38.1 ps short of setup, and one with 30 ps of setup margin in its
-  rounds (7300f06) was running when these figures were written.
+- Partition, flow of commit cda6563: `signoff` passes every group but two, with DRC,
+  LVS, hold (+6.1 ps at FF) and slew clean and its port registers within
+  16.3 ps of the mean. Setup misses by 2.4 ps at SS from `cfg_addr_q[0]` to
+  `cfg_rdata[10]` (pending), and the hand-off views are not yet committed
+  (pending): `SIGNOFF OPEN` with 27 groups passed. IR drop 0.16%, power
+  11.0 mW, utilization 55.2%. Its first run ended `SIGNOFF FAIL` only on two
+  pending rows that no longer matched a failure, which are now removed.
 - Top, earlier build: `SIGNOFF OPEN` with 28 checks passed, four slew pins
-  pending (worst 0.484 ns).
+  pending (worst 0.484 ns). On the earlier partition views, the top's new
+  placement (a buffer beside each partition's pins for every shared input,
+  768 of them) was routed clean as a trial, with `clk` setup +24.5 ps and
+  hold -1.9 ps at FF ahead of its repair.
 
 The earlier partition, which passed sign-off (flow of 446a8e5), is no longer
 built by this flow.
 
 The figures come from these runs unless a row names another:
 
-- partition: run record "cep_group with leaf-ordered chains, delay cells for
-  hold and a changed-net repair", section First sign-off (flow of commit
-  e79a46f, `signoff` in full at that commit);
+- partition: run record "cep_group repair rounds: pin access, early port
+  registers and the estimates of changed nets", section Sign-off of
+  cep_group-leaf-8 (flow of commit cda6563, `signoff` in full with
+  `--record` on the pending rows of commit 964706a);
 - top: run record "yola_cep on the rebuilt partition, balanced against its
   facing registers, with its repair" (flow of commit 43c4883, `signoff` at
   5bc93a7);
@@ -64,15 +68,16 @@ Closed:
 - The partition's flow: port buffers at the pins with the pin nets kept out
   of repair, chains restitched by clock leaf after the tree, HB delay cells
   for hold, and a repair on the routed layout in rounds that route only the
-  changed nets, with the layout extracted in a session of its own. Its
-  final netlist holds 693 hold cells where the earlier build had 5,218, and
-  26,679 cells where it had 31,379.
-- The top's flow scripts for the same changes and a buffer per partition on
-  every shared input. They ran through the clock tree on the earlier views,
-  and the changed-net repair ran on the earlier routed top, where one round
-  mended the four pending slew pins and left four others (run record
-  "yola_cep: buffers per partition, leaf-ordered chains and a changed-net
-  repair, on the earlier views").
+  changed nets and their neighbours' nets, with the layout extracted in a
+  session of its own (`flow/common/eco_rounds.tcl`, shared with the top).
+  Its final netlist holds 707 hold cells where the earlier build had 5,218,
+  and 26,709 cells where it had 31,379. The project's partition checks pass,
+  the clock-tree check with the port registers within 16.3 ps of the mean.
+- The top's flow scripts for the same changes, with a buffer beside each
+  partition's pins for every shared input, inserted ahead of global
+  placement (768 buffers). On the earlier partition views the new placement
+  was routed clean as a trial; the top has not been built on this flow's
+  partition.
 - Hand-off: `make handoff` writes each level's GDS, netlists, abstract,
   Liberty at SS, TT and FF, SPEF and both modes' SDC with a manifest;
   `doc/integration.rst` is the integration guide.
@@ -80,13 +85,11 @@ Closed:
 - Flat timing compares each partition pin's view with the flat layout.
 
 Open:
-- Partition sign-off on the current flow (`signoff/pending`, rows
-  `cep_group:*`): the three items above. Each round of the repair estimates
-  the changed nets from placement, which was 50 to 60 ps optimistic on the
-  read-back paths to `cfg_rdata`.
-- The project's clock-tree check on the partition: four port registers over
-  30 ps from the mean after routing (worst 32.1 ps), against 16.7 ps after
-  the tree.
+- Partition setup (`signoff/pending`, row `cep_group:slack:setup/*`):
+  -2.4 ps at SS on one read-back path to `cfg_rdata`. The repair estimates
+  every net it times from placement, which reads the worst endpoints 55.7 ps
+  better than the extraction (median), and a 60 ps margin left this path,
+  whose last buffer drives 30.5 fF of wire, short.
 - The top on this flow: not rebuilt. Its last sign-off has four slew pins
   (worst 0.484 ns) pending.
 - Flat timing (earlier builds): setup -86.7 ps at SS on `bc_data[70]`, one
@@ -108,25 +111,25 @@ Open:
 
 ## Targets and results
 
-Partition rows come from its first build on this flow (e79a46f) and top rows
-from the earlier top build (43c4883), as listed above.
+Partition rows come from its build of flow cda6563 (cep_group-leaf-8) and top
+rows from the earlier top build (43c4883), as listed above.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, new flows | at most 4.0 cycles per packet | 4.00 | bench run workload |
 | throughput, one flow | at most 4.0 cycles per packet | 4.00 | bench run same_flow |
 | report latency, queue empty | at most 20 cycles | 17 | bench run latency |
-| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 26,679 after repair (taps left out) | partition |
+| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 26,709 after repair (taps left out) | partition |
 | top cells of its own | about 16,000, at most 32,000 | 20,741 after repair (taps and fill left out) | top |
 | die area | partition at most 12,400 um2, top at most 100,000 um2 | 12,314 um2, 99,665 um2 | partition, top |
-| setup at SS, routed | met | partition -2.0 ps (one scan input, listed miss), top +2.7 ps, flat -86.7 ps (earlier builds) | partition, top, project checks |
+| setup at SS, routed | met | partition -2.4 ps (one read-back path, listed miss), top +2.7 ps, flat -86.7 ps (earlier builds) | partition, top, project checks |
 | hold at SS and FF, routed | met | partition +6.1 ps at FF, top +14.5 ps at FF, flat +3.1 ps at FF (earlier builds) | partition, top, project checks |
-| hold cells | as few as the margins allow | partition 693 (was 5,218), top 5,024 (earlier build) | `scripts/report_hold_cells.tcl` on each final database |
-| signal slew at SS | at most 0.32 ns | partition 24 pins up to 0.368 ns, top 4 pins up to 0.484 ns (listed misses) | partition, top |
+| hold cells | as few as the margins allow | partition 707 (was 5,218), top 5,024 (earlier build) | `scripts/report_hold_cells.tcl` on each final database |
+| signal slew at SS | at most 0.32 ns | partition met, top 4 pins up to 0.484 ns (earlier build, listed miss) | partition, top |
 | clock slew at TT | at most 60 ps | partition 48.1 ps, top 32.8 ps | partition, top |
-| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 32.1 ps in the project's check, 52.0 ps in sign-off on one chain head; top 16.9 ps | project checks, partition |
-| partition utilization | 54% | 53.3% placed (earlier build), 55.1% after repair (was 58.0%); cell area 3,670 um2 (was 4,008 um2) | cep_group-place (f7fe079), partition |
-| SLVT share | at most 32% of cells | partition 22.2%, top 14.2% (earlier build) | project checks |
+| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 16.3 ps in the project's check, met in sign-off; top 16.9 ps (earlier build) | project checks, partition |
+| partition utilization | 54% | 53.3% placed (earlier build), 55.2% after repair (was 58.0%); cell area 3,685 um2 (was 4,008 um2) | cep_group-place (f7fe079), partition |
+| SLVT share | at most 32% of cells | partition 22.1%, top 14.2% (earlier build) | project checks |
 | channels between partitions | at most 12 um | 10 um | yola_cep-place-2 |
 | keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after the repair's reroute (366,363 shapes checked) | top |
 | flops behind clock gates | at least 90% | partition 99.4%, whole block 99.4% (earlier build) | project checks |
@@ -151,7 +154,7 @@ partition's own bench, takes the partition through synthesis, floorplan,
 power grid, scan and placement, holds the placed partition to the floorplan
 and scan targets, runs the scan-shift, four-state reset and cell-share checks
 on it, and runs `signoff run --early` on both levels. `.ci/run` runs these
-steps side by side (`make -j4`). A clean run of commit 2ef07c0 took 31.5
+steps side by side (`make -j4`). A clean run of commit 4135318 took 24.5
 minutes with 8 sign-off jobs, at low priority beside layout runs. Other targets:
 
 | target | what it does |
