@@ -12,14 +12,14 @@ and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
 The block is not signed off. The partition's last build (flow of commit
-e79a46f, run record "cep_group with leaf-ordered chains, delay cells for
-hold and a changed-net repair") ends ``SIGNOFF FAIL`` on setup (2.0 ps on
-one scan input), one chain head's clock (52 ps from the port registers'
-mean) and 24 slew pins, and the top's last build (run yola_cep-facing-1,
-flow of commit 43c4883, sign-off at 5bc93a7) ends ``SIGNOFF OPEN`` with four
-slew pins pending, on the earlier partition. Figures for the top in this
-guide come from that earlier build. What is still open is listed at the end
-of this guide under Open items, and in ``signoff/pending``.
+cda6563, run record "cep_group repair rounds: pin access, early port
+registers and the estimates of changed nets") ends ``SIGNOFF OPEN``: setup
+misses by 2.4 ps on one read-back path to ``cfg_rdata``, and its views are
+not yet committed. The top's last build (run yola_cep-facing-1, flow of
+commit 43c4883, sign-off at 5bc93a7) ends ``SIGNOFF OPEN`` with four slew
+pins pending, on the earlier partition. Figures for the top in this guide
+come from that earlier build. What is still open is listed at the end of
+this guide under Open items, and in ``signoff/pending``.
 
 Figures below name their run record and the commit of the run. The
 behaviour at the pins is specified in the Yola-CEP interface, and the
