@@ -34,11 +34,12 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-# The procedures that write views serve only the view stages, and the repair rounds only the repair stages, which
-# name them.
-STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl eco_rounds.tcl), \
+# The procedures that write views serve only the view stages, the repair rounds and sizing only the repair and
+# sizing stages, and the shift-mode settings only the reports, which name them.
+STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl eco_rounds.tcl eco_size.tcl shift_mode.tcl), \
 	$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
 ECO_COMMON = $(call src,$(PROJECT_ROOT)/flow/common/eco_rounds.tcl)
+SIZE_COMMON = $(ECO_COMMON) $(call src,$(PROJECT_ROOT)/flow/common/eco_size.tcl)
 GROUP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/cep_group/config.mk \
 	$(PROJECT_ROOT)/constraints/cep_group.sdc)
 
@@ -93,7 +94,7 @@ GROUP_FINAL = $(BUILD)/cep_group/final
 GROUP_VIEW_FILES = $(GROUP_FINAL)/cep_group.lef \
 	$(foreach corner,slow fast typ,$(GROUP_FINAL)/cep_group_$(corner).lib $(GROUP_FINAL)/cep_group_$(corner).latency)
 
-.PHONY: cep_group-cts cep_group-grt cep_group-route cep_group-eco cep_group-final cep_group-views cep_group-report \
+.PHONY: cep_group-cts cep_group-grt cep_group-route cep_group-eco cep_group-size cep_group-final cep_group-views cep_group-report \
 	cep_group-signoff cep_group-final-image
 
 cep_group-cts: $(BUILD)/cep_group/cts.odb
@@ -130,8 +131,19 @@ $(BUILD)/cep_group/eco.odb: $(BUILD)/cep_group/route.odb $(call src,$(PROJECT_RO
 	$(call stage,cep_group,eco) ECO_STAGE=eco ECO_SOURCE=route ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 		ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(GROUP_ECO)
 
+# Size on the extraction of the last repair round
+# Repair may only resize cells and swap threshold voltages there, so every net keeps its extracted parasitics. The
+# margin covers what the layout of resized cells changes.
+SIZE_SETUP_MARGIN ?= 5
+
+cep_group-size: $(BUILD)/cep_group/size.odb
+
+$(BUILD)/cep_group/size.odb: $(BUILD)/cep_group/eco.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/size.tcl) \
+		$(SIZE_COMMON)
+	$(call stage,cep_group,size) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) SIZE_SETUP_MARGIN=$(SIZE_SETUP_MARGIN)
+
 # Fill, the final database and the GDS
-$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/eco.odb \
+$(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/size.odb \
 		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl)
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/power.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/size.odb
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 

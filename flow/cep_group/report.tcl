@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
+source $::env(FLOW_DIR)/common/shift_mode.tcl
 
 read_db $::env(FINAL_DIR)/final.odb
 foreach corner {slow fast} {
@@ -13,6 +14,9 @@ file mkdir $build_dir/reports
 set mode $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+if {$mode eq "shift"} {
+  hold_scan_apart_in_shift
+}
 check_constraints
 report_port_registers final_$mode
 report_stage_timing final_$mode

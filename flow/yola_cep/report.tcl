@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
+source $::env(FLOW_DIR)/common/shift_mode.tcl
 
 read_db $::env(FINAL_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -24,25 +25,9 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# Hold the scan muxes and clock gates apart in shift
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which left 5,185 endpoints
-# behind the gates untimed. Sign-off times them, so this report holds the flops' scan enables at 1 and the gates'
-# test enables at 0, through which the clock passes with the same delay.
+# Hold the scan muxes and clock gates apart in shift, as flow/common/shift_mode.tcl says
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  set gate_enables {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^SDF} $master]} {
-      lappend scan_enables [timing_pin [$inst findITerm SE]]
-    } elseif {[regexp {^ICG} $master]} {
-      lappend gate_enables [timing_pin [$inst findITerm SE]]
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  set_case_analysis 0 $gate_enables
-  puts "report: scan enables of [llength $scan_enables] flops at 1, test enables of [llength $gate_enables] gates at 0"
+  hold_scan_apart_in_shift
 }
 check_constraints
 set partitions {}
