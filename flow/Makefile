@@ -269,7 +269,7 @@ TOP_CLOCKS = $(call src,$(PROJECT_ROOT)/flow/yola_cep/clocks.tcl) $(GROUP_VIEWS)
 	$(GROUP_VIEWS)/cep_group_fast.lib $(if $(filter routed,$(GROUP_VIEW_SOURCE)),$(GROUP_VIEWS)/cep_group_slow.latency \
 	$(GROUP_VIEWS)/cep_group_fast.latency)
 
-.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-final yola_cep-image yola_cep-final-image \
+.PHONY: yola_cep-cts yola_cep-grt yola_cep-route yola_cep-eco yola_cep-size yola_cep-final yola_cep-image yola_cep-final-image \
 	yola_cep-report
 
 yola_cep-cts: $(BUILD)/yola_cep/cts.odb
@@ -288,7 +288,9 @@ $(BUILD)/yola_cep/route.odb: $(BUILD)/yola_cep/grt.odb $(call src,$(PROJECT_ROOT
 	$(call stage,yola_cep,route)
 
 # Repair on the extracted layout and route the changes again
-TOP_ECO = ECO_ROUNDS=3 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
+# Two rounds: a third stopped in repair_timing (RSZ-0074, a net changed by that round's slew repair had a global
+# route to one of its 19 pins). The size stage takes the slew pins that two rounds leave.
+TOP_ECO = ECO_ROUNDS=2 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 
 yola_cep-eco: $(BUILD)/yola_cep/eco.odb
 
@@ -297,9 +299,16 @@ $(BUILD)/yola_cep/eco.odb: $(BUILD)/yola_cep/route.odb $(call src,$(PROJECT_ROOT
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/access_nets.txt)
 	$(call stage,yola_cep,eco) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TOP_ECO)
 
+# Upsize the drivers of nets left over the slew limit, on the extraction of the last repair round
+yola_cep-size: $(BUILD)/yola_cep/size.odb
+
+$(BUILD)/yola_cep/size.odb: $(BUILD)/yola_cep/eco.odb $(call src,$(PROJECT_ROOT)/flow/yola_cep/size.tcl \
+		$(PROJECT_ROOT)/flow/yola_cep/keepout.tcl) $(SIZE_COMMON)
+	$(call stage,yola_cep,size) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
 # Fill, the final database and the GDS with the routed partition's layout
 # The partition's GDS is never made from here, and the stage stops when it is missing.
-$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/eco.odb \
+$(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/size.odb \
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl) $(wildcard $(GROUP_FINAL)/final.gds)
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
 

@@ -238,3 +238,14 @@ names its record.
      - 0 (deck passed)
      - 3,685 cell area, 55.2% utilization
      - cep_group_repair_estimates_and_access_points
+   * - cep_group-leaf-9
+     - cep_group
+     - flow 18e4bee with the size stage's routing fix, sign-off with ``--record``
+     - size stage on the last round's extraction of cep_group-leaf-8, fill, GDS, views, committed views, full sign-off: ``SIGNOFF PASS``
+     - +9.0
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0 (deck passed)
+     - 3,685 cell area, 55.2% utilization
+     - cep_group_sizing_on_extraction

@@ -17,10 +17,10 @@ cep_group,core_area_um2,11839.6
 cep_group,die_area_um2,12314.3
 cep_group,excepted_endpoints,0
 cep_group,exceptions,2
-cep_group,hold_slack_ns,0.006108
+cep_group,hold_slack_ns,0.006109
 cep_group,period_ns,1
 cep_group,power_mw,11.0097
-cep_group,setup_slack_ns,-0.002427
+cep_group,setup_slack_ns,0.008982
 cep_group,synth_cells,26141
 cep_group,timed_endpoints,12184
 cep_group,wire_length_um,322218
