@@ -11,15 +11,15 @@ partition routes on M1 to M6. You place the top as a macro, connect its pins
 and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
-The block is not signed off. The partition's last build (flow of commit
-cda6563, run record "cep_group repair rounds: pin access, early port
-registers and the estimates of changed nets") ends ``SIGNOFF OPEN``: setup
-misses by 2.4 ps on one read-back path to ``cfg_rdata``, and its views are
-not yet committed. The top's last build (run yola_cep-facing-1, flow of
-commit 43c4883, sign-off at 5bc93a7) ends ``SIGNOFF OPEN`` with four slew
-pins pending, on the earlier partition. Figures for the top in this guide
-come from that earlier build. What is still open is listed at the end of
-this guide under Open items, and in ``signoff/pending``.
+The block is not signed off. The partition passes: its build of run
+cep_group-leaf-9 (flow of commit 9ec9c3e, run record "cep_group sizing on
+the extraction and sign-off") ends ``SIGNOFF PASS``, and its views are
+committed in ``views/cep_group``. The top's last signed-off build (run
+yola_cep-facing-1, flow of commit 43c4883, sign-off at 5bc93a7) ends
+``SIGNOFF OPEN`` with four slew pins pending, on an earlier partition.
+Figures for the top in this guide come from that earlier build unless a row
+names another run. What is still open is listed at the end of this guide
+under Open items, and in ``signoff/pending``.
 
 Figures below name their run record and the commit of the run. The
 behaviour at the pins is specified in the Yola-CEP interface, and the
@@ -73,10 +73,10 @@ The insertion delay and skew at the port registers are:
    * - partition: mean clock arrival of its 232 port registers behind its
        ``clk`` pin
      - 422.5 ps at SS, 247.3 ps at FF, 310.8 ps at TT
-     - cep_group-leaf-8 (cda6563)
+     - cep_group-leaf-9 (9ec9c3e)
    * - partition: port registers from the registers' mean
      - within 16.3 ps at SS, ``clk`` skew 100.8 ps at SS and 71.1 ps at FF
-     - cep_group-leaf-8 (cda6563)
+     - cep_group-leaf-9 (9ec9c3e)
    * - top: mean arrival of ``clk`` at its registers
      - 731.2 ps at SS, on the extracted layout
      - yola_cep-facing-1 (43c4883)
@@ -534,8 +534,7 @@ Open items
    The block is not signed off. Each row below stands until its cause is
    mended and the run that shows it is recorded.
 
-The rows of ``signoff/pending``, with their figures. The partition's come
-from its build of flow cda6563 (cep_group-leaf-8), the top's from run
+The rows of ``signoff/pending``, with their figures. The top's come from run
 yola_cep-facing-1 (flow of commit 43c4883, sign-off at 5bc93a7), and the
 project checks' from that top build and the run record "Power by unit and
 class, and the two power figures":
@@ -547,15 +546,10 @@ class, and the two power figures":
    * - pending row
      - figure
      - reason
-   * - ``cep_group:slack:setup/*``
-     - -2.4 ps at SS from ``cfg_addr_q[0]`` to ``cfg_rdata[10]``
-     - the repair times every net from placement estimates, which read the
-       worst endpoints 55.7 ps better than the extraction (median), and its
-       60 ps margin left this path, whose last buffer drives 30.5 fF of
-       wire, short
-   * - ``*:rebuilt``
-     - no view committed in ``views/``
-     - views are committed with the first build that passes sign-off
+   * - ``yola_cep:rebuilt``
+     - no view of the top committed in ``views/``
+     - the top's views are committed with its first build on this flow
+       that passes sign-off
    * - ``yola_cep:electrical:slew/*``
      - 4 pins over the 0.32 ns slew limit at SS in both modes, worst
        0.484 ns at ``u_regs/_1090_/A2``

@@ -19,34 +19,28 @@ table (`doc/design_review.rst`) and the chip integration guide
 
 ## Status
 
-**The design is not signed off.** The partition was rebuilt on this flow's
-repair rounds (flow of commit cda6563) and misses setup by 2.4 ps on one
-path, which with the uncommitted views is all it has open. The top has not been rebuilt on that
-partition, so the top's figures still come from its earlier build (flow of
-commit 43c4883, on the earlier partition).
+**The design is not signed off.** The partition is: its build of run
+cep_group-leaf-9 (flow of commit 9ec9c3e) ends `SIGNOFF PASS`, with its
+hand-off views committed in `views/cep_group`. The top has not been signed
+off on it, so the top's figures still come from its earlier build (flow of
+commit 43c4883, on an earlier partition).
 
-- Partition, flow of commit cda6563: `signoff` passes every group but two, with DRC,
-  LVS, hold (+6.1 ps at FF) and slew clean and its port registers within
-  16.3 ps of the mean. Setup misses by 2.4 ps at SS from `cfg_addr_q[0]` to
-  `cfg_rdata[10]` (pending), and the hand-off views are not yet committed
-  (pending): `SIGNOFF OPEN` with 27 groups passed. IR drop 0.16%, power
-  11.0 mW, utilization 55.2%. Its first run ended `SIGNOFF FAIL` only on two
-  pending rows that no longer matched a failure, which are now removed.
+- Partition, run cep_group-leaf-9 (flow of 9ec9c3e): `signoff` passes all
+  29 groups (`SIGNOFF PASS`), with setup +9.0 ps at SS, hold +6.1 ps at FF,
+  port skew 30.7 ps, IR drop 0.16%, power 11.0 mW and utilization 55.2%.
+  The project's partition checks pass (port registers within 16.3 ps of the
+  mean at SS).
 - Top, earlier build: `SIGNOFF OPEN` with 28 checks passed, four slew pins
-  pending (worst 0.484 ns). On the earlier partition views, the top's new
-  placement (a buffer beside each partition's pins for every shared input,
-  768 of them) was routed clean as a trial, with `clk` setup +24.5 ps and
-  hold -1.9 ps at FF ahead of its repair.
+  pending (worst 0.484 ns).
 
 The earlier partition, which passed sign-off (flow of 446a8e5), is no longer
 built by this flow.
 
 The figures come from these runs unless a row names another:
 
-- partition: run record "cep_group repair rounds: pin access, early port
-  registers and the estimates of changed nets", section Sign-off of
-  cep_group-leaf-8 (flow of commit cda6563, `signoff` in full with
-  `--record` on the pending rows of commit 964706a);
+- partition: run record "cep_group sizing on the extraction and sign-off"
+  (run cep_group-leaf-9, flow of commit 9ec9c3e, `signoff` in full with
+  `--record`);
 - top: run record "yola_cep on the rebuilt partition, balanced against its
   facing registers, with its repair" (flow of commit 43c4883, `signoff` at
   5bc93a7);
@@ -69,7 +63,10 @@ Closed:
   of repair, chains restitched by clock leaf after the tree, HB delay cells
   for hold, and a repair on the routed layout in rounds that route only the
   changed nets and their neighbours' nets, with the layout extracted in a
-  session of its own (`flow/common/eco_rounds.tcl`, shared with the top).
+  session of its own (`flow/common/eco_rounds.tcl`, shared with the top),
+  and a last sizing stage on the extraction alone that may only resize cells
+  and swap threshold voltages, so that every net keeps its extracted
+  parasitics (`flow/common/eco_size.tcl`).
   Its final netlist holds 707 hold cells where the earlier build had 5,218,
   and 26,709 cells where it had 31,379. The project's partition checks pass,
   the clock-tree check with the port registers within 16.3 ps of the mean.
@@ -85,11 +82,6 @@ Closed:
 - Flat timing compares each partition pin's view with the flat layout.
 
 Open:
-- Partition setup (`signoff/pending`, row `cep_group:slack:setup/*`):
-  -2.4 ps at SS on one read-back path to `cfg_rdata`. The repair estimates
-  every net it times from placement, which reads the worst endpoints 55.7 ps
-  better than the extraction (median), and a 60 ps margin left this path,
-  whose last buffer drives 30.5 fF of wire, short.
 - The top on this flow: not rebuilt. Its last sign-off has four slew pins
   (worst 0.484 ns) pending.
 - Flat timing (earlier builds): setup -86.7 ps at SS on `bc_data[70]`, one
@@ -105,13 +97,13 @@ Open:
 - Review finding B2: the densest tile (1.55 W/mm2) was the front end's. The
   delay line is now placed along the broadcast path; no map has been made
   since.
-- Hand-off views are not yet committed to `views/`, so sign-off's rebuilt
-  check stands open at both levels.
+- The top's hand-off views are not yet committed to `views/`, so its
+  rebuilt check stands open.
 - Release 1.0 is not made.
 
 ## Targets and results
 
-Partition rows come from its build of flow cda6563 (cep_group-leaf-8) and top
+Partition rows come from its build of flow 9ec9c3e (cep_group-leaf-9) and top
 rows from the earlier top build (43c4883), as listed above.
 
 | target | limit | result | run |
@@ -122,7 +114,7 @@ rows from the earlier top build (43c4883), as listed above.
 | partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 26,709 after repair (taps left out) | partition |
 | top cells of its own | about 16,000, at most 32,000 | 20,741 after repair (taps and fill left out) | top |
 | die area | partition at most 12,400 um2, top at most 100,000 um2 | 12,314 um2, 99,665 um2 | partition, top |
-| setup at SS, routed | met | partition -2.4 ps (one read-back path, listed miss), top +2.7 ps, flat -86.7 ps (earlier builds) | partition, top, project checks |
+| setup at SS, routed | met | partition +9.0 ps, top +2.7 ps, flat -86.7 ps (earlier builds) | partition, top, project checks |
 | hold at SS and FF, routed | met | partition +6.1 ps at FF, top +14.5 ps at FF, flat +3.1 ps at FF (earlier builds) | partition, top, project checks |
 | hold cells | as few as the margins allow | partition 707 (was 5,218), top 5,024 (earlier build) | `scripts/report_hold_cells.tcl` on each final database |
 | signal slew at SS | at most 0.32 ns | partition met, top 4 pins up to 0.484 ns (earlier build, listed miss) | partition, top |
