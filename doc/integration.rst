@@ -14,12 +14,13 @@ handed off as well, for analysis across the hierarchy.
 The block is not signed off. The partition passes: its build of run
 cep_group-leaf-9 (flow of commit 9ec9c3e, run record "cep_group sizing on
 the extraction and sign-off") ends ``SIGNOFF PASS``, and its views are
-committed in ``views/cep_group``. The top's last signed-off build (run
-yola_cep-facing-1, flow of commit 43c4883, sign-off at 5bc93a7) ends
-``SIGNOFF OPEN`` with four slew pins pending, on an earlier partition.
-Figures for the top in this guide come from that earlier build unless a row
-names another run. What is still open is listed at the end of this guide
-under Open items, and in ``signoff/pending``.
+committed in ``views/cep_group``. The top built on it (run yola_cep-leaf-1,
+run record "yola_cep on the signed-off partition's routed layout") ends
+``SIGNOFF OPEN`` with two slew pins and its uncommitted views, both
+pending. Figures for the top in this guide come from its earlier build (run
+yola_cep-facing-1, flow of commit 43c4883) unless a row names
+yola_cep-leaf-1. What is still open is listed at the end of this guide under
+Open items, and in ``signoff/pending``.
 
 Figures below name their run record and the commit of the run. The
 behaviour at the pins is specified in the Yola-CEP interface, and the
@@ -534,10 +535,9 @@ Open items
    The block is not signed off. Each row below stands until its cause is
    mended and the run that shows it is recorded.
 
-The rows of ``signoff/pending``, with their figures. The top's come from run
-yola_cep-facing-1 (flow of commit 43c4883, sign-off at 5bc93a7), and the
-project checks' from that top build and the run record "Power by unit and
-class, and the two power figures":
+The rows of ``signoff/pending``, with their figures, from run
+yola_cep-leaf-1 (run record "yola_cep on the signed-off partition's routed
+layout") and the project checks on its databases:
 
 .. list-table::
    :header-rows: 1
@@ -551,27 +551,29 @@ class, and the two power figures":
      - the top's views are committed with its first build on this flow
        that passes sign-off
    * - ``yola_cep:electrical:slew/*``
-     - 4 pins over the 0.32 ns slew limit at SS in both modes, worst
-       0.484 ns at ``u_regs/_1090_/A2``
-     - wire repeaters that the earlier repair added on placement estimates
-       and its full reroute lengthened
+     - 2 pins over the 0.32 ns slew limit at SS in both modes, worst
+       0.335 ns at ``u_regs/_0886_/A2`` (yola_cep-leaf-1)
+     - the far end of a long net from a wire repeater; the size stage took
+       the repeater to BUFx24 without effect, and a repeater at the far load
+       is needed
    * - ``flat_timing``
-     - setup -86.7 ps in ``func`` at SS across the hierarchy, hold met
-       (+3.1 ps at FF); 441 partition pins over 320 ps at SS
-     - one BUFx6f drove ``bc_data[70]`` (116 fF) to all four partitions.
-       The top now buffers each partition's shared inputs beside its pins,
-       and the views limit every input to 320 ps; not yet built
-   * - ``power``
-     - one packet every 8 cycles with groups 2 and 3 off draws 45.03% of
-       full load in standard cells (9.715 of 21.575 mW at TT), against 45%
-     - each enabled partition's root gate stays open between packets, and
-       broadcast hold buffers toggle in disabled partitions
+     - setup -22.3 ps in ``func`` at SS across the hierarchy, hold met
+       (+3.2 ps at FF) (yola_cep-leaf-1)
+     - the top's own input path from ``pkt_tvalid`` to the ingress data
+       gate's enable: flat timing takes the input's reference clock arrival
+       as 782.9 ps, the top's own timing as 754.3 ps (+6.4 ps there). Every
+       partition pin group has positive slack, and every pin's load and slew
+       lie within the check's bounds
    * - ``power_density``
-     - the densest tile (1.55 W/mm2) is the front end's, 20 tiles west and
-       6 north of the southeast corner
+     - the densest tile (1.65 W/mm2) is the front end's, 20 tiles west and
+       6 north of the southeast corner (yola_cep-leaf-1)
      - the keep-out's sensor belongs beside the hottest logic, and the
        floorplan has not yet followed the map (review finding B2 in the
        Yola-CEP design review)
+
+The power check passes on yola_cep-leaf-1: one packet every 8 cycles with
+groups 2 and 3 off draws 44.94% of full load in standard cells (9.363 of
+20.831 mW at TT), 0.06 points under the 45% bar.
 
 Other open items:
 

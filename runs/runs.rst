@@ -249,3 +249,14 @@ names its record.
      - 0 (deck passed)
      - 3,685 cell area, 55.2% utilization
      - cep_group_sizing_on_extraction
+   * - yola_cep-leaf-1
+     - yola_cep
+     - flow 73fd4e2 to the clock tree on cep_group-leaf-8 views, repair and size stage of 9ec9c3e
+     - two repair rounds, size stage, fill, GDS, reports, full sign-off with ``--record``: ``SIGNOFF OPEN`` (electrical: 2 slew pins; rebuilt), both pending; project checks: flat timing -22.3 ps, density map open
+     - +6.8 (sign-off)
+     - 0
+     - +3.2 (FF)
+     - 
+     - 0 (deck passed)
+     - 2,523 cell area at the top, 16,755 cells
+     - yola_cep_on_signed_off_partition
