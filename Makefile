@@ -130,24 +130,44 @@ script-tests:
 
 # Sign-off: both levels from their sources to GDS and their hand-off views, then signoff at each level and the
 # project's checks
-# The top is built on the partition's committed views, so the two levels build side by side (make -j2) until the
-# top's fill stage, which waits for the partition's GDS.
+# The top is built on the partition's committed views, so the two levels build side by side until the top's fill
+# stage, which waits for the partition's GDS. The partition's sign-off and checks run as soon as the partition is
+# built, beside the top's build, and the top's sign-off beside its checks, so that the run takes about as long as
+# the top's build and its own sign-off.
 # Every step runs even when an earlier one fails, so that one run shows every failure. A failed step is written to
-# SIGNOFF_FAILED, and the target fails at its end when any step did.
+# SIGNOFF_FAILED, and the target fails at its end when any step did. RELEASE=1 runs each level's sign-off with the
+# release bars, under which nothing may be open.
 SIGNOFF_FAILED = $(BUILD)/signoff/failed_steps.txt
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
-.PHONY: signoff
+.PHONY: signoff signoff-steps signoff-cep_group signoff-yola_cep signoff-checks-group signoff-checks-top \
+	signoff-handoff
 
 signoff:
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -k -j2 cep_group-final cep_group-views yola_cep-final yola_cep-report || echo "build" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k handoff || echo "handoff" >> $(SIGNOFF_FAILED)
-	signoff run signoff/cep_group.toml --out build/signoff/cep_group -j $(SIGNOFF_THREADS) \
-		|| echo "signoff cep_group" >> $(SIGNOFF_FAILED)
-	signoff run signoff/yola_cep.toml --out build/signoff/yola_cep -j $(SIGNOFF_THREADS) \
-		|| echo "signoff yola_cep" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k checks-group || echo "checks-group" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k checks-top || echo "checks-top" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k -j3 signoff-steps || echo "build" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(paste -s -d , $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: PASS in every step"
+
+signoff-steps: signoff-cep_group signoff-checks-group signoff-yola_cep signoff-checks-top signoff-handoff
+
+signoff-cep_group: cep_group-final cep_group-views handoff-cep_group
+	signoff run signoff/cep_group.toml $(SIGNOFF_FLAGS) --out build/signoff/cep_group -j $(SIGNOFF_THREADS) \
+		|| echo "signoff cep_group" >> $(SIGNOFF_FAILED)
+
+# The checks share a folder of cell models, so the partition's run ahead of the top's
+signoff-checks-group: signoff-cep_group
+	$(MAKE) -k checks-group || echo "checks-group" >> $(SIGNOFF_FAILED)
+
+# The top's check of its levels reads the partition's sign-off
+signoff-yola_cep: yola_cep-final yola_cep-report handoff-yola_cep signoff-cep_group
+	signoff run signoff/yola_cep.toml $(SIGNOFF_FLAGS) --out build/signoff/yola_cep -j $(SIGNOFF_THREADS) \
+		|| echo "signoff yola_cep" >> $(SIGNOFF_FAILED)
+
+signoff-checks-top: yola_cep-final yola_cep-report signoff-checks-group
+	$(MAKE) -k checks-top || echo "checks-top" >> $(SIGNOFF_FAILED)
+
+# The layouts, netlists, parasitics and manifest, once each level's views are built here
+signoff-handoff: handoff-cep_group handoff-yola_cep signoff-cep_group
+	$(MAKE) -k handoff || echo "handoff" >> $(SIGNOFF_FAILED)
