@@ -692,6 +692,19 @@ array borders the keep-out. The first full-load run maps power density over
 elsewhere (the ingress and delay line are the other candidate), the
 floorplan is rearranged.
 
+The map's tiles are counted from the southeast corner, so that the keep-out
+is exactly four tiles, and the map passes when the densest tile touches the
+keep-out on a side or at a corner. The four partitions are identical and see
+nearly the same activity, so each partition tile has three copies of nearly
+equal power. The check neither merges the copies nor picks one of them: it
+ranks every tile on its own figure, the top's cells that share the tile
+included, because the sensor reads only the heat beside it, so the copy
+beside the keep-out must itself be the densest. With the 60 um east strip,
+the southeast partition's east edge lies 20 um, one tile, west of the
+keep-out, so the tiles that touch the keep-out lie in the strip, which holds
+the merge, the report queue and APB. No partition tile can touch the
+keep-out until that lane closes.
+
 The channels carry the signals between the west region, the east column of
 partitions and the east strip. The horizontal channel's west half takes the
 broadcast and wake to the east column (152 signals), and its east half takes
@@ -939,7 +952,7 @@ scripts below cover what the sign-off command does not measure.
        routing layers and channel widths, as given in this document.
    * - power-density map
      - Full-load power per instance summed over the tiles, with the densest
-       tiles named.
+       tiles named; the densest tile touches the keep-out (Floorplan).
 
 Sign-off
 --------
