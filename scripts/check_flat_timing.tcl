@@ -29,16 +29,27 @@ proc inside_name {name instances} {
 # registers, which the chip's view of the top also counts from. Flat, the same call would count the partitions'
 # registers too, nine in ten of the block's, and so move the reference of the top's ports: that changes their
 # budget instead of checking the hierarchy. The SDC is therefore read with each at_mean_arrival taking the top's own
-# registers, ranked as that call ranks them, and the flat mean over every register is written beside it.
+# registers, ranked as that call ranks them, and the flat mean over every register is written beside it. That call
+# leaves out every macro that the database names, the SRAMs too; this session reads no database, so the SRAMs are
+# told by their Liberty cells, which are memories.
+proc top_register {pin} {
+  global partitions
+  if {[inside_name [sta::get_full_name $pin] $partitions]} {
+    return 0
+  }
+  set cell [get_property [get_cells -of_objects $pin] liberty_cell]
+  return [expr {$cell eq "" || ![get_property $cell is_memory]}]
+}
+
 proc flat_top_arrival {clock} {
-  global partitions reference_out
+  global reference_out
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
     return [list -clock $name]
   }
   set own_times {}
   dict for {pin corners} $pins {
-    if {[inside_name [sta::get_full_name $pin] $partitions]} continue
+    if {![top_register $pin]} continue
     dict for {corner time} $corners {
       dict lappend own_times $corner $time
     }
@@ -49,7 +60,7 @@ proc flat_top_arrival {clock} {
   set own_means [dict map {corner values} $own_times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
   set ranked {}
   dict for {pin corners} $pins {
-    if {[inside_name [sta::get_full_name $pin] $partitions]} continue
+    if {![top_register $pin]} continue
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $rising $name]} continue
     set off 0
