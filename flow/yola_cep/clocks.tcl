@@ -375,13 +375,32 @@ proc delay_input {inst name {master BUFx4_ASAP7_75t_L}} {
     -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# Add a buffer behind a clock gate, beside it, driving every load of its gated clock, and return it as the timer's
+# instance
+proc delay_output {inst name {master BUFx4_ASAP7_75t_L}} {
+  set output [$inst findITerm GCLK]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [timing_pin $iterm]
+    }
+  }
+  if {![llength $loads]} {
+    error "clocks: [$inst getName] drives no load"
+  }
+  lassign [$output getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 # Add delay buffers ahead of a cell until a measure of early pins comes nearest zero
 # The measure gives each corner's offset, negative while the pins are early. One buffer is added and its
 # delay at each corner measured, and the count that leaves the smaller worst offset of the two corners is then
 # made up at once. The buffer is taken out again when none serves better. The added buffers are returned.
-proc delay_until_level {inst name measure} {
+proc delay_until_level {inst name measure {insert delay_input}} {
   set before [{*}$measure]
-  set first [delay_input $inst ${name}_0]
+  set first [$insert $inst ${name}_0]
   set after [{*}$measure]
   set best 0
   set best_offset [worst_offset $before]
@@ -400,7 +419,7 @@ proc delay_until_level {inst name measure} {
   }
   set added [list $first]
   for {set count 1} {$count < $best} {incr count} {
-    lappend added [delay_input $inst ${name}_$count]
+    lappend added [$insert $inst ${name}_$count]
   }
   return $added
 }
@@ -411,12 +430,12 @@ proc delay_until_level {inst name measure} {
 # delay steps by 20 to 35 ps at the slow corner. Resizing in place left the timer's arrivals behind, so each
 # size is inserted and removed in turn. Pins already within 5 ps are left alone. The count of added buffers is
 # returned.
-proc level {inst name measure} {
+proc level {inst name measure {insert delay_input}} {
   if {[worst_offset [{*}$measure]] < 5.0} {
     return 0
   }
   set added {}
-  while {[llength [set more [delay_until_level $inst $name $measure]]]} {
+  while {[llength [set more [delay_until_level $inst $name $measure $insert]]]} {
     lappend added {*}$more
   }
   set count [llength $added]
@@ -427,7 +446,7 @@ proc level {inst name measure} {
   set best ""
   set best_offset [worst_offset [{*}$measure]]
   foreach size {2 3 4 5 6f 8 10 12} {
-    set buffer [delay_input $inst ${name}_$count BUFx${size}_ASAP7_75t_L]
+    set buffer [$insert $inst ${name}_$count BUFx${size}_ASAP7_75t_L]
     set offset [worst_offset [{*}$measure]]
     remove_added_buffer $buffer
     if {$offset < $best_offset} {
@@ -436,7 +455,7 @@ proc level {inst name measure} {
     }
   }
   if {$best ne ""} {
-    delay_input $inst ${name}_$count $best
+    $insert $inst ${name}_$count $best
     incr count
   }
   return $count
@@ -472,9 +491,13 @@ proc flop_pins {net} {
 
 # Level the clock gates' branches with the latest of them
 # The tree builder balances the gated branches against each other only roughly, and left the registers below
-# them from 20 ps early to 60 ps late against the mean. Each branch is delayed ahead of its gate until its
-# registers' mean meets the latest branch's. The buffers ahead of one gate load its parent net and move its
-# siblings, so a second pass levels the branches that were moved early again.
+# them from 20 ps early to 60 ps late against the mean. Each branch is delayed behind its gate until its
+# registers' mean meets the latest branch's. Ahead of the gate the buffers ran in every cycle of every workload
+# (128 of them drew 0.377 mW at TT in the power breakdown's run, and the clean build of commit 1da2c75 placed 205 on
+# 46 gates, with the eighth load at 45.46% of full load); behind the gate they run only while it is open (19% of
+# the cycles at full load, 8% at the eighth). The gate's clock pin then arrives earlier by the branch's delay,
+# which its enable's setup at SS must allow. A second pass levels the branches that the first pass's loads moved
+# again.
 proc level_gates {root} {
   set groups [dict create]
   foreach net [tree_nets $root] {
@@ -497,7 +520,7 @@ proc level_gates {root} {
   set total 0
   foreach pass {first second} {
     dict for {inst pins} $groups {
-      incr total [level $inst clkbuf_level [list group_offsets $pins $targets]]
+      incr total [level $inst clkbuf_level [list group_offsets $pins $targets] delay_output]
     }
   }
   puts [format "clocks: %d gated branches levelled at %.1f ps at slow and %.1f ps at fast with %d buffers" \

@@ -11,8 +11,6 @@ source $::env(FLOW_DIR)/yola_cep/keepout.tcl
 
 read_db $build_dir/route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -33,8 +31,18 @@ foreach corner {slow fast} {
   dict set latencies $corner [partition_latency $::env(GROUP_MASTER) clk $corner]
 }
 
-# Extract the routed parasitics
+# Extract the routed parasitics, then read the constraints
+# The SDC's port budgets count from the register nearest the clock's mean arrival, which the SDC picks as it is
+# read. Read ahead of the extraction, it picked a register by the unextracted tree, and the rounds then met the
+# hold of pkt_tkeep[1] into u_front/u_ingress with 3.2 ps to spare at FF where sign-off, which picks it on the
+# extracted tree, read -8.6 ps (clean build of commit 1da2c75). The final report picks it as sign-off does. The
+# parasitics are read again after the SDC, whose port loads are timed wrongly until they are.
 extract_apart eco_routed
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/reports/eco_routed.spef
+}
 report_clock_tree eco_routed $partitions $latencies
 report_stage_timing eco_routed
 
