@@ -14,13 +14,12 @@ handed off as well, for analysis across the hierarchy.
 Both levels pass sign-off, and the block is not yet released. The partition
 (run cep_group-leaf-9, flow of commit 9ec9c3e, run record "cep_group sizing
 on the extraction and sign-off", rebuilt with every view reproduced) and the
-top built on its committed views (run yola_cep-leaf-2, flow of commit
-af6d237, run record "yola_cep on the committed partition views, with
-repeaters on long nets") both end ``SIGNOFF PASS``, with their views
-committed in ``views/``. Figures for the top in this guide come from its
+top built on its committed views (run yola_cep-leaf-3, flow of commit
+6dc676e, run record "yola_cep with levelling behind the gates and budgets
+read on the extraction") both end ``SIGNOFF PASS``, with their views
+committed in ``views/``. Figures for the top in this guide come from an
 earlier build (run yola_cep-facing-1, flow of commit 43c4883) unless a row
-names yola_cep-leaf-1 or yola_cep-leaf-2; the top's layout changed from
-yola_cep-leaf-1 to yola_cep-leaf-2 only by two repeaters. What is still open is listed at the end of this guide under
+names a later run. What is still open is listed at the end of this guide under
 Open items, and in ``signoff/pending``.
 
 Figures below name their run record and the commit of the run. The
@@ -243,11 +242,11 @@ by its output register and the pin's buffer within 350 ps.
 
 The flat timing check (``make checks-top-flat_timing``) reports the worst
 setup and hold slack through each of these groups in each mode and corner.
-On run yola_cep-leaf-2 (run record "yola_cep on the committed partition
-views, with repeaters on long nets") every group is positive; in ``func`` at
-SS the broadcast pins have +42.0 ps of setup and the scan inputs +42.5 ps of
-hold, the least there, and the whole design meets setup with +6.4 ps at SS
-and hold with +3.2 ps at FF. The top's port budgets count from the top's own
+On run yola_cep-leaf-3 (run record "yola_cep with levelling behind the
+gates and budgets read on the extraction") every group is positive; in
+``func`` at SS the broadcast pins have +35.7 ps of setup and the scan inputs
++44.7 ps of hold, and the whole design meets setup with +5.7 ps at SS and
+hold with +3.0 ps at FF. The top's port budgets count from the top's own
 registers in that check, as in the top's own timing.
 
 Pin map
@@ -554,8 +553,8 @@ Open items
    mended and the run that shows it is recorded.
 
 The rows of ``signoff/pending``, with their figures, from run
-yola_cep-leaf-2 (run record "yola_cep on the committed partition views, with
-repeaters on long nets") and the project checks on its databases:
+yola_cep-leaf-3 (run record "yola_cep with levelling behind the gates and
+budgets read on the extraction") and the project checks on its databases:
 
 .. list-table::
    :header-rows: 1
@@ -565,15 +564,16 @@ repeaters on long nets") and the project checks on its databases:
      - figure
      - reason
    * - ``power_density``
-     - the densest tile (1.65 W/mm2) is the front end's, 20 tiles west and
-       6 north of the southeast corner (yola_cep-leaf-2)
+     - the densest tile (1.64 W/mm2) is the front end's, 20 tiles west and
+       6 north of the southeast corner (yola_cep-leaf-3)
      - the keep-out's sensor belongs beside the hottest logic, and the
        floorplan has not yet followed the map (review finding B2 in the
        Yola-CEP design review)
 
-The power check passes on yola_cep-leaf-2: one packet every 8 cycles with
-groups 2 and 3 off draws 44.95% of full load in standard cells (9.363 of
-20.831 mW at TT), 0.05 points under the 45% bar.
+The power check passes on yola_cep-leaf-3: one packet every 8 cycles with
+groups 2 and 3 off draws 44.14% of full load in standard cells (9.096 of
+20.608 mW at TT), and idle 9.03%. The clean run of commit 1da2c75 read
+45.46%, with the top's levelling buffers ahead of its clock gates.
 
 Other open items:
 
@@ -597,14 +597,11 @@ Other open items:
      - the kit's macros are abstracts with typical timing only and empty
        cells in the GDS. The chip needs real memories with the same pins,
        footprint and timing, and the power figures above are estimates
-   * - flat timing in ``shift``
-     - the flat session counts the report queue's SRAM clock pins among the
-       top's registers when it picks the reference of the scan ports'
-       budgets, where the top's own timing leaves macros out; those ports
-       have 851 ps of setup slack, so the verdict does not rest on it
    * - release 1.0
-     - the clean ``make signoff`` from an empty build folder and the
-       ``--release`` runs are not yet made
+     - the first clean ``make signoff RELEASE=1`` (commit 1da2c75, run
+       record "Clean make signoff of commit 1da2c75 with the release bars")
+       passed the partition and failed the top; the top's flow was mended
+       after it, and the clean run of the mended flow is not yet made
    * - the top's abstract at its north edge
      - the obstructions end where the top's outermost shapes end, and leave
        the 1.08 um core margin along the north edge open to the chip's

@@ -271,3 +271,25 @@ names its record.
      - 0 (deck passed)
      - 2,523 cell area at the top, 16,757 cells
      - yola_cep_committed_views_and_split
+   * - release-1da2c75
+     - both
+     - 1da2c75
+     - clean ``make signoff RELEASE=1`` from an empty build folder, 2 h 25 min: partition ``SIGNOFF PASS`` (release bars), top ``SIGNOFF FAIL`` (slack: hold -8.6 ps at FF on input ports; rebuilt; record); project checks: power eighth 45.46%, flat timing hold -7.7 ps, density map fail
+     - +59.8 (top sign-off)
+     - 0
+     - -8.6 (FF)
+     - 
+     - 0 (deck passed)
+     - 2,561 cell area at the top, 17,096 cells
+     - clean_signoff_1da2c75
+   * - yola_cep-leaf-3
+     - yola_cep
+     - 6dc676e
+     - from the clock tree on release-1da2c75's database: levelling behind the gates, budgets read on the extraction, one repair round, size stage with setup sizing in the functional mode, fill, GDS, reports, views committed, full sign-off with ``--record``: ``SIGNOFF PASS``; project checks: all pass but the density map
+     - +5.7 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 
+     - 0 (deck passed)
+     - 17,110 cells, 65.9% utilization
+     - yola_cep_levelling_behind_gates

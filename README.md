@@ -19,33 +19,38 @@ table (`doc/design_review.rst`) and the chip integration guide
 
 ## Status
 
-**Both levels pass sign-off; the design is not released.** The partition's
-rebuild (run cep_group-leaf-9, flow of 9ec9c3e, rebuilt again at 17a2c96
-with every committed view reproduced) ends `SIGNOFF PASS`, and the top, built
-on the partition's committed views (run yola_cep-leaf-2, flow of af6d237),
-ends `SIGNOFF PASS` with its own views committed in `views/yola_cep`. Of
-the project's checks, only the density map (review finding B2) fails. The
-clean `make signoff` from an empty build folder and release 1.0 are not yet
-made.
+**Both levels pass sign-off; the design is not released.** The partition
+(run cep_group-leaf-9, flow of 9ec9c3e) ends `SIGNOFF PASS` and rebuilt
+every committed view again in the first clean `make signoff` from an empty
+build folder (commit 1da2c75, with the release bars). That run failed the
+top (hold -8.6 ps at FF on input ports, eighth load 45.46%, views not
+reproduced, as run record "Clean make signoff of commit 1da2c75 with the
+release bars" shows). The top's flow was mended (commit 6dc676e), and the top
+rebuilt from its clock-tree stage on that run's database (run
+yola_cep-leaf-3) ends `SIGNOFF PASS` with its views committed. Of the
+project's checks only the density map (review finding B2) fails. A clean
+`make signoff` of the mended flow, and so release 1.0, is not yet made.
 
 - Partition, run cep_group-leaf-9: `signoff` passes all 30 groups, with
   setup +9.0 ps at SS, hold +6.1 ps at FF, port skew 30.7 ps, IR drop
   0.16%, power 11.0 mW and utilization 55.2%. The project's partition checks
-  pass (port registers within 16.3 ps of the mean at SS).
-- Top, run yola_cep-leaf-2: `signoff` passes all 30 groups, with setup +7.7 ps
-  at SS, hold +3.2 ps at FF, port skew 21.0 ps, IR drop 1.53% (VSS). Two repeaters
-  half way along two nets that run round `u_group1` took the two slew pins
-  of run yola_cep-leaf-1 under the limit.
+  pass (port registers within 16.3 ps of the mean at SS). The clean run of
+  1da2c75 gave the same figures under the release bars.
+- Top, run yola_cep-leaf-3: `signoff` passes all 30 groups, with setup
+  +5.7 ps at SS, hold +3.0 ps at FF in both modes, port skew 35.3 ps, IR drop
+  1.47%. The gated branches are levelled behind their gates, which took the
+  eighth load to 44.14% and idle to 9.03% of full load.
 
 The figures come from these runs unless a row names another:
 
 - partition: run record "cep_group sizing on the extraction and sign-off"
   (run cep_group-leaf-9, flow of commit 9ec9c3e, `signoff` in full with
-  `--record`), rebuilt and signed off again in run record "yola_cep on the
-  committed partition views, with repeaters on long nets";
-- top and project checks: run record "yola_cep on the committed partition
-  views, with repeaters on long nets" (run yola_cep-leaf-2, `signoff` in full
-  with `--record`, `make -k checks-top` on the same databases).
+  `--record`), rebuilt and signed off again in run record "Clean make
+  signoff of commit 1da2c75 with the release bars";
+- top and project checks: run record "yola_cep with levelling behind the
+  gates and budgets read on the extraction" (run yola_cep-leaf-3, flow of
+  commit 6dc676e, `signoff` in full with `--record`, `make -k checks-top` on
+  the same databases).
 
 RTL freeze stands at commit e12b753. After freeze an RTL change needs a
 reason from a report, a review or a failing test, written in its commit; no
@@ -73,44 +78,58 @@ Closed:
   partition's pins for every shared input, inserted ahead of global
   placement (768 buffers), two repair rounds and the size stage, whose
   split pass puts a repeater half way along each long routed net over the
-  slew limit (`flow/common/eco_split.tcl`). The top is built on the
-  partition's committed views, so both levels build side by side. Its final
-  netlist holds 484 hold cells where an earlier build had 5,024.
+  slew limit (`flow/common/eco_split.tcl`), then a setup sizing pass in the
+  functional mode. The repair and size stages read the SDC after the
+  extraction, so that the port budgets count from the register that sign-off
+  picks, and the gated branches are levelled behind their gates. The top is
+  built on the partition's committed views, so both levels build side by
+  side. Its final netlist holds 586 hold cells (run yola_cep-leaf-3) where an
+  earlier build had 5,024.
 - Top slew: the two pins of run yola_cep-leaf-1 (up to 0.335 ns) were the
   far ends of nets that run round `u_group1` through its channels; a
   repeater half way along each (run yola_cep-leaf-2) leaves no pin over
   the limit.
-- Flat timing passes: setup +6.4 ps in `func` at SS, hold +3.2 ps at FF,
+- Flat timing passes: setup +5.7 ps in `func` at SS, hold +3.0 ps at FF,
   every partition pin group positive and every pin's load and slew within
   bounds of its view. The top's port budgets count from the top's own
   registers, as in its own timing (see the specification's flat timing
   rule); the -22.3 ps of run yola_cep-leaf-1 came from counting them from
   the mean over every register flat, nine in ten of them the partitions'.
+  It leaves the SRAMs out of the top's registers, as the top's own timing
+  does.
+- `make signoff` runs each level's sign-off and checks as soon as that level
+  is built; `RELEASE=1` makes its sign-off runs release runs. The clean run
+  of commit 1da2c75 took 2 h 25 min on 15 cores.
 - Hand-off: `make handoff` writes each level's GDS, netlists, abstract,
   Liberty at SS, TT and FF, SPEF and both modes' SDC with a manifest; both
   levels' text views are committed in `views/` and pass sign-off's rebuilt
   check. `doc/integration.rst` is the integration guide.
-- Power check with a breakdown by unit and class for the three workloads.
+- Power check with a breakdown by unit and class for the three workloads;
+  power passes with the eighth load at 44.14% and idle at 9.03% of full load
+  (run yola_cep-leaf-3).
 
 Open:
-- Review finding B2 (`signoff/pending`): the densest tile (1.65 W/mm2) is
+- Review finding B2 (`signoff/pending`): the densest tile (1.64 W/mm2 in
+  run yola_cep-leaf-3) is
   the front end's, at the west pins, far from the keep-out. Two attempts
   (the matcher array in each partition's southeast region, the delay line
   placed freely) have not moved it. The map follows switching, not cells:
   in `u_group3` the array's tile next to the broadcast inputs carries
   0.365 mW with 1,197 array cells, its east tiles 0.017 mW with 682, and
   the partition's nearest tile lies 20 um from the keep-out across the
-  plan's 60 um east strip. A third attempt needs the array's switching
-  datapath pulled to the partition's east edge, the front end's ingress
-  spread, and a rule for the partitions' equal tiles in the specification.
-- The clean `make signoff` from an empty build folder has not been run on
-  this flow, and release 1.0 is not made.
-- Power passes with 0.05 points to spare (44.95% against 45%): each enabled
-  partition's root gate stays open between packets, as the run record
-  "Power by unit and class, and the two power figures" traces.
-- Flat timing in `shift` counts the report queue's SRAM clock pins among
-  the top's registers when it picks the scan ports' reference, where the
-  top's own timing leaves macros out (those ports have 851 ps of slack).
+  plan's 60 um east strip. The specification now says how the map treats
+  the partitions' equal tiles, and that no partition tile can touch the
+  keep-out while that 20 um lane stays: a third attempt needs the lane
+  closed (a narrower east strip), the array's switching datapath at the
+  partition's southeast corner and the front end's ingress spread. It was
+  not made.
+- Release 1.0: the clean `make signoff RELEASE=1` of the mended flow (commit
+  6dc676e or later) is not yet run; the top of run yola_cep-leaf-3 was built
+  from the clock-tree stage of the clean run of 1da2c75, so that its clean
+  rebuild reproduces the committed views is still to be shown.
+- The partition's repair and size stages still read the SDC before the
+  extraction, as the top's did; the partition passes, and changing them
+  rebuilds it.
 - The repair, size and split stages repeat one block of lines (route the
   changed nets, report what is left); moving it into one procedure reruns
   both levels' repair stages, so it waits for the next full build.
@@ -118,7 +137,7 @@ Open:
 ## Targets and results
 
 Partition rows come from its build of flow 9ec9c3e (cep_group-leaf-9) and top
-and project-check rows from run yola_cep-leaf-2 (flow af6d237), as listed
+and project-check rows from run yola_cep-leaf-3 (flow 6dc676e), as listed
 above.
 
 | target | limit | result | run |
@@ -127,24 +146,24 @@ above.
 | throughput, one flow | at most 4.0 cycles per packet | 4.00 | bench run same_flow |
 | report latency, queue empty | at most 20 cycles | 17 | bench run latency |
 | partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 26,709 after repair (taps left out) | partition |
-| top cells of its own | about 16,000, at most 32,000 | 16,757 after repair (taps and fill left out) | top |
+| top cells of its own | about 16,000, at most 32,000 | 17,110 after repair (taps and fill left out) | top |
 | die area | partition at most 12,400 um2, top at most 100,000 um2 | 12,314 um2, 99,665 um2 | partition, top |
-| setup at SS, routed | met | partition +9.0 ps, top +7.7 ps, flat +6.4 ps | partition, top, project checks |
-| hold at SS and FF, routed | met | partition +6.1 ps at FF, top +3.2 ps at FF, flat +3.2 ps at FF | partition, top, project checks |
-| hold cells | as few as the margins allow | partition 707 (was 5,218), top 484 (was 5,024 in an earlier build) | `scripts/report_hold_cells.tcl` on each final database |
+| setup at SS, routed | met | partition +9.0 ps, top +5.7 ps, flat +5.7 ps | partition, top, project checks |
+| hold at SS and FF, routed | met | partition +6.1 ps at FF, top +3.0 ps at FF, flat +3.0 ps at FF | partition, top, project checks |
+| hold cells | as few as the margins allow | partition 707 (was 5,218), top 586 (was 5,024 in an earlier build) | `scripts/report_hold_cells.tcl` on each final database |
 | signal slew at SS | at most 0.32 ns | met at both levels | partition, top |
-| clock slew at TT | at most 60 ps | partition 48.1 ps, top 32.3 ps | partition, top |
-| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 16.3 ps in the project's check, met in sign-off; top 12.2 ps in the project's check, port skew 21.0 ps in sign-off | project checks, partition, top |
+| clock slew at TT | at most 60 ps | partition 48.1 ps, top 31.4 ps | partition, top |
+| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 16.3 ps in the project's check, met in sign-off; top 13.4 ps in the project's check, port skew 35.3 ps in sign-off | project checks, partition, top |
 | partition utilization | 54% | 53.3% placed (earlier build), 55.2% after repair (was 58.0%); cell area 3,685 um2 (was 4,008 um2) | cep_group-place (f7fe079), partition |
-| SLVT share | at most 32% of cells | partition 22.1%, top 17.3%, whole block 21.4% | project checks |
+| SLVT share | at most 32% of cells | partition 22.1%, top 17.0%, whole block 21.4% | project checks |
 | channels between partitions | at most 12 um | 10 um | yola_cep-place-2 |
-| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after the size stage (339,616 shapes checked) | top |
+| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after the size stage (342,032 shapes checked) | top |
 | flops behind clock gates | at least 90% | partition 99.4%, top 99.3%, whole block 99.4% | project checks |
 | SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met in the workload and eighth runs on the final netlists | project checks |
-| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.16%, top 1.53% (VSS) fed at its bumps | partition, top |
-| power at full load, TT | the reference of the next two rows | 33.90 mW (cells 20.831 mW, SRAMs 13.07 mW) | project checks |
-| idle power | at most 15% of full load | 10.57% (2.202 of 20.831 mW of cells) | project checks |
-| one packet every 8 cycles, two groups off | at most 45% of full load | 44.95% (9.363 of 20.831 mW of cells) | project checks |
+| static IR drop at peak | partition 0.5%, top 1.9% | partition 0.16%, top 1.47% fed at its bumps | partition, top |
+| power at full load, TT | the reference of the next two rows | 33.68 mW (cells 20.608 mW, SRAMs 13.07 mW) | project checks |
+| idle power | at most 15% of full load | 9.03% (1.862 of 20.608 mW of cells) | project checks |
+| one packet every 8 cycles, two groups off | at most 45% of full load | 44.14% (9.096 of 20.608 mW of cells) | project checks |
 | coverage | 90% of lines and branches | 100% and 100% at the partition, 99.7% and 99.0% at the top | partition, top |
 | mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20 with its own bench (28 and 16 with the top's bench alone), top 30 of 30 and 17 of 20 | run record "Mutants on the top-level bench", top |
 
@@ -177,7 +196,7 @@ minutes with 8 sign-off jobs, at low priority beside layout runs. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff`, with a manifest; `make handoff-commit` copies the text views to `views/` (`handoff-cep_group` and `handoff-commit-cep_group` do one level) |
 | `make checks` | the project's own checks on the final databases of both levels (`make -k checks` runs every one) |
 | `make script-tests` | shows each of those checks failing on a bad input |
-| `make signoff` | both levels to GDS and their hand-off views, `signoff` in full at each, then `make checks`; it goes on after a failure and fails at its end if any step did |
+| `make signoff` | both levels to GDS and their hand-off views, `signoff` in full at each and the project's checks, each level's as soon as it is built; it goes on after a failure and fails at its end if any step did. `RELEASE=1` runs sign-off with `--release` |
 
 With `GROUP_VIEW_SOURCE=placed`, the top is built on a model of the placed
 partition instead, without routing the partition first.
