@@ -180,8 +180,8 @@ partition's own bench, takes the partition through synthesis, floorplan,
 power grid, scan and placement, holds the placed partition to the floorplan
 and scan targets, runs the scan-shift, four-state reset and cell-share checks
 on it, and runs `signoff run --early` on both levels. `.ci/run` runs these
-steps side by side (`make -j4`). A clean run of commit 4135318 took 24.5
-minutes with 8 sign-off jobs, at low priority beside layout runs. Other targets:
+steps side by side (`make -j4`). A clean run of commit c70e25d took about 6
+minutes with 8 sign-off jobs on 15 cores. Other targets:
 
 | target | what it does |
 |---|---|
