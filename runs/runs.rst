@@ -293,3 +293,14 @@ names its record.
      - 0 (deck passed)
      - 17,110 cells, 65.9% utilization
      - yola_cep_levelling_behind_gates
+   * - yola_cep-density-3
+     - both
+     - 662ae7a with ``runs/yola_cep_density_third_attempt.patch``
+     - placement at both levels (classifier fenced at the partition's southeast corner, east strip 45 um, merge beside the keep-out, ingress registers at their pins), density map estimated from yola_cep-leaf-3's instance power: densest tile 1.95 W/mm2 at the front end, best tile beside the keep-out 0.91 W/mm2 (rank 10); not adopted
+     - partition +16.7, top -0.2 (placement, SS)
+     - top -0.9
+     - partition -9.0 (FF, placement)
+     - 
+     - 
+     - die 400 x 241.94 um
+     - yola_cep_density_third_attempt
