@@ -11,20 +11,15 @@ partition routes on M1 to M6. You place the top as a macro, connect its pins
 and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
-Both levels pass sign-off, and the block is not yet released. The partition
-(run cep_group-leaf-9, flow of commit 9ec9c3e, run record "cep_group sizing
-on the extraction and sign-off", rebuilt with every view reproduced) and the
-top built on its committed views (run yola_cep-leaf-3, flow of commit
-6dc676e, run record "yola_cep with levelling behind the gates and budgets
-read on the extraction") both end ``SIGNOFF PASS``, with their views
-committed in ``views/``. Figures for the top in this guide come from an
-earlier build (run yola_cep-facing-1, flow of commit 43c4883) unless a row
-names a later run. What is still open is listed at the end of this guide under
-Open items, and in ``signoff/pending``.
-
-Figures below name their run record and the commit of the run. The
-behaviour at the pins is specified in the Yola-CEP interface, and the
-derivation of budgets and floorplan in the Yola-CEP specification.
+This guide describes release 1.0, commit de9672b. Its figures come from the
+clean ``make signoff RELEASE=1`` of that commit (run release-de9672b, run
+record "Release 1.0: clean make signoff of commit de9672b"), in which both
+levels end ``SIGNOFF PASS`` under the release bars, unless a row names
+another run. The one project check that fails, the density map, and the
+other open items are listed at the end under Open items and in
+``signoff/pending``. The behaviour at the pins is specified in the Yola-CEP
+interface, and the derivation of budgets and floorplan in the Yola-CEP
+specification.
 
 Clocks
 ------
@@ -62,44 +57,51 @@ data are held until the synchronized handshake samples them. The constraints
 bound every path between the clocks at 1 ns each way and check no hold
 across them, so you may derive ``pclk`` from any source.
 
-The insertion delay and skew at the port registers are:
+Insertion delay is measured from the clock port to each register's clock
+pin on the extracted layout, as the midpoint of early and late arrival, and
+skew is the spread over the registers. Clock gates and SRAMs are not counted
+as registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 34 26
+   :widths: 36 32 32
 
    * - figure
-     - value
-     - run
-   * - partition: mean clock arrival of its 232 port registers behind its
-       ``clk`` pin
-     - 422.5 ps at SS, 247.3 ps at FF, 310.8 ps at TT
-     - cep_group-leaf-9 (9ec9c3e)
-   * - partition: port registers from the registers' mean
-     - within 16.3 ps at SS, ``clk`` skew 100.8 ps at SS and 71.1 ps at FF
-     - cep_group-leaf-9 (9ec9c3e)
-   * - top: mean arrival of ``clk`` at its registers
-     - 731.2 ps at SS, on the extracted layout
-     - yola_cep-facing-1 (43c4883)
-   * - top: arrival at the four partitions' ``clk`` pins
-     - 325.7 to 331.3 ps at SS
-     - yola_cep-facing-1 (43c4883)
-   * - top: its 205 port registers from their mean, and ``clk`` skew
-     - within 16.9 ps, skew 47.3 ps at SS
-     - yola_cep-facing-1 (43c4883)
-   * - across the hierarchy: ``u_group0``'s port registers against the 232
-       top registers facing them
-     - 792.5 ps (skew 47.7 ps) against 781.9 ps (skew 50.9 ps) at SS, and
-       the partitions' port registers lie 10.6 to 16.5 ps behind
-     - yola_cep-facing-1 (43c4883)
+     - SS
+     - FF
+   * - partition ``clk``: 2,813 registers
+     - 430.7 to 531.5 ps, mean 475.2 ps, skew 100.8 ps
+     - 229.3 to 300.4 ps, mean 257.8 ps, skew 71.1 ps
+   * - partition ``clk``: its 232 port registers
+     - mean 422.5 ps (310.8 ps at TT), all within 16.3 ps of the registers'
+       mean
+     - mean 247.3 ps, within 15.7 ps of the registers' mean
+   * - top ``clk``: 2,581 registers of its own
+     - 688.6 to 750.4 ps, mean 711.8 ps, skew 61.8 ps
+     - 406.7 to 454.7 ps, mean 431.2 ps, skew 48.1 ps
+   * - top ``clk``: its 129 port registers
+     - 4.5 to 13.4 ps before the mean
+     - 1.9 ps before to 4.1 ps after the mean
+   * - top ``clk``: the partitions' ``clk`` pins
+     - 286.6 to 304.9 ps
+     - 169.0 to 184.3 ps
+   * - top ``pclk``: 87 registers
+     - 134.9 to 151.2 ps, mean 144.3 ps, skew 16.2 ps
+     - 75.8 to 87.9 ps, mean 81.8 ps, skew 12.2 ps
+   * - top ``pclk``: its 76 port registers
+     - within 2.0 ps of the mean
+     - within 1.5 ps of the mean
+   * - across the hierarchy: each partition's 231 port registers and the
+       top's 232 registers facing them
+     - partitions 755.4 to 774.7 ps (skew 24.4 ps each), the facing
+       registers 756.8 ps (skew 51.9 ps)
+     -
 
-The first two rows are from the run record "cep_group repair rounds: pin
-access, early port registers and the estimates of changed nets" (the
-partition's views and the project's clock-tree check), the next three from
-"yola_cep on the rebuilt partition, balanced against its facing registers,
-with its repair", on the earlier partition, and the last is that record's
-flat timing. No run record gives the
-insertion delay and skew of ``pclk``, which is an open item.
+The rows come from the project's clock-tree check (``make
+checks-group-clock_tree`` and ``checks-top-clock_tree``) and, for the last
+row, from flat timing (``make checks-top-flat_timing``), on the release
+run's databases. The partition's mean at TT is the one written with its
+views (``cep_group_typ.latency``).
 
 Port budgets count from the mean clock arrival at the registers, not from
 the clock pin. The handed-off constraints therefore give each input and
@@ -153,6 +155,8 @@ After power-up the rule registers are unknown until they are written, since
 neither reset clears them.
 
 Port timing
+
+Port timing
 -----------
 
 Each budget is the largest input or output delay, counted from the mean
@@ -198,6 +202,9 @@ is timed with a ``BUFx4_ASAP7_75t_R`` as its driver and every output with
 whole words and a transfer starts on ``apb_psel``. Their timing views have no
 arcs.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
 The partition's ports are registered on both sides. Its inputs arrive by 55%
 of the period and its outputs leave by 35%, both from the mean arrival of the
 partition's registers (the Yola-CEP specification, section Partition ports).
@@ -234,20 +241,80 @@ Every group gets the same external delays, with 0 ps as the minimum:
 
 The budgets hold because the top delivers each partition's ``clk`` pin early
 by the partition's insertion delay, so that a top register and the partition
-register facing it share one clock arrival, and because each partition's
-share of a broadcast bit has its own buffer beside the partition's pins. A
-broadcast bit then spends the top register's clock-to-output, the wire along
-the channel and one buffer of its 550 ps, and a result leaves the partition
-by its output register and the pin's buffer within 350 ps.
+register facing it share one clock arrival (755.4 to 774.7 ps against
+756.8 ps at SS, under Clocks), and because each partition's share of a
+broadcast bit has its own buffer 2 um outside the partition's pins. A
+broadcast bit then spends the top register's clock-to-output, the wire
+along the channel and one buffer of its 550 ps, and a result leaves the
+partition by its output register and the pin's buffer within 350 ps.
 
-The flat timing check (``make checks-top-flat_timing``) reports the worst
-setup and hold slack through each of these groups in each mode and corner.
-On run yola_cep-leaf-3 (run record "yola_cep with levelling behind the
-gates and budgets read on the extraction") every group is positive; in
-``func`` at SS the broadcast pins have +35.7 ps of setup and the scan inputs
-+44.7 ps of hold, and the whole design meets setup with +5.7 ps at SS and
-hold with +3.0 ps at FF. The top's port budgets count from the top's own
-registers in that check, as in the top's own timing.
+Flat timing (``make checks-top-flat_timing``) times both levels' netlists as
+one design, with each level's extracted parasitics, and reports the worst
+slack through each group of the four partitions' pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - pins
+     - count
+     - ``func`` setup, SS
+     - ``func`` hold, FF
+     - ``shift`` setup, SS
+     - ``shift`` hold, FF
+   * - ``bc_*``
+     - 608
+     - +35.7 ps
+     - +105.4 ps
+     - +9,035.7 ps
+     - +105.4 ps
+   * - ``grp_enable``
+     - 4
+     - +355.2 ps
+     - +73.2 ps
+     - +9,355.2 ps
+     - +73.2 ps
+   * - ``cfg_`` inputs
+     - 164
+     - +134.5 ps
+     - +84.6 ps
+     - +9,134.5 ps
+     - +84.6 ps
+   * - ``cfg_rdata``
+     - 128
+     - +224.9 ps
+     - +13.1 ps
+     - +9,224.9 ps
+     - +13.1 ps
+   * - ``grp_match``, ``grp_valid``
+     - 20
+     - +340.2 ps
+     - +12.0 ps
+     - +9,340.2 ps
+     - +12.0 ps
+   * - ``scan_in``
+     - 32
+     - +50.2 ps
+     - +20.4 ps
+     - +6,350.2 ps
+     - +20.4 ps
+   * - ``scan_out``
+     - 32
+     - +225.3 ps
+     - +65.6 ps
+     - +6,525.3 ps
+     - +65.6 ps
+   * - whole design
+     -
+     - +5.7 ps
+     - +3.0 ps
+     - +762.4 ps
+     - +3.0 ps
+
+The top's port budgets count from the top's own registers in that check, as
+in the top's own timing. In ``shift`` mode the check holds ``scan_en`` at 1
+at the flops and leaves the clock gates' test enables free, because the
+timer passes no clock edge through a gate whose test enable is a constant.
 
 Pin map
 -------
@@ -296,6 +363,7 @@ on its east edge, and its scan pins on its south edge. The four partitions
 stand unflipped, so every broadcast pin faces the west region. The abstracts
 give the exact pin shapes.
 
+
 Supply and bumps
 ----------------
 
@@ -322,15 +390,51 @@ The block was analysed with bumps on a 50 um checkerboard, the first centred
 25 um inside the die's southwest corner, ``VDD`` and ``VSS`` alternating in
 both directions, each bump a 16 um pad over the M9 straps of its own net.
 The feed points of that analysis are generated into
-``flow/yola_cep/bumps.toml``. The static drop at peak power was 1.47% at the
-top against its share of 1.9% (run yola_cep-facing-1, sign-off at 5bc93a7).
-Inside the partition it was 0.14% on ``VDD`` and 0.16% on ``VSS`` against
-its 0.5%, on the earlier build of run cep_group-signoff-2 (sign-off at
-09925fa), and no later run record gives it. Your bump map should
-give the top at least this density, and the chip's own drop to the M9
-straps comes on top of these figures. The limit of 3% at 1.25 times peak
+``flow/yola_cep/bumps.toml``. Your bump map should give the top at least this
+density, and the chip's own drop to the M9 straps comes on top of the
+figures below.
+
+Sign-off's static analysis, on sign-off's own power figures (see Power),
+gives in percent of the 0.7 V supply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - ``VDD``
+     - ``VSS``
+     - share of the limit
+     - fed at
+   * - top, at its bumps
+     - 0.957%
+     - 1.474%
+     - 1.9%
+     - 120 ``VDD`` and 60 ``VSS`` points
+   * - partition, at its M6 pins
+     - 0.159%
+     - 0.162%
+     - 0.5%
+     - 20 and 21 pin shapes
+   * - sum at peak power
+     - 1.116%
+     - 1.636%
+     - 2.4%
+     -
+   * - sum at 1.25 times peak power
+     - 1.395%
+     - 2.045%
+     - 3%
+     -
+
+A static drop scales with the current, so the last row is the sum times
+1.25. The worst drop at the top lies at the clock buffers of the flow-table
+SRAMs near the south edge (``clkbuf_sram_3``), and in the partition at a
+clock delay buffer on its west edge. The limit of 3% at 1.25 times peak
 power and its split between the levels are derived in the Yola-CEP
-specification, section Power grid and IR drop.
+specification, section Power grid and IR drop. The SRAMs are charged the
+specification's figures for analysis (see Power), so the drop is an
+estimate.
 
 Keep-out
 --------
@@ -339,12 +443,12 @@ A 40 x 40 um square at the top's southeast corner, from x = 371.94 um to
 the east edge and from the south edge to y = 40 um, is reserved for the
 chip's thermal sensor and process monitor. The block puts no cell, no signal
 wire and no strap below M8 there. Only the M8 and M9 straps cross it. The
-flow checks this at each routing stage, and the last check found none of
-366,363 shapes below M8 over it (run yola_cep-facing-1, flow of commit
-43c4883).
+flow checks this at each routing stage, and the last check, after the size
+stage of the release run, found none of 342,032 shapes below M8 over it.
 
 The top's abstract leaves the square free of obstructions on every layer
-below M8, the implant layers included, and has no pin in it. To use it:
+below M8, the implant layers included, and has no pin in it. The hand-off
+checks this when it reads the abstract back. To use the square:
 
 1. Place the sensor and monitor cells in the square, on the chip's rows.
 2. Route their signals below M8 into the square across the block's east or
@@ -355,7 +459,7 @@ below M8, the implant layers included, and has no pin in it. To use it:
 
 The square was placed beside the partitions' matcher arrays, the hottest
 logic expected in the plan. The measured density map puts the densest tile
-at the west edge instead (see Open items).
+at the front end's west pins instead (see Open items).
 
 Scan
 ----
@@ -363,35 +467,38 @@ Scan
 The block has 39 scan chains. The flops are swapped to ``SDFH`` cells after
 placement and stitched by location, ``clk`` and ``pclk`` flops on separate
 chains, so no chain needs a lockup latch. The reset synchronizers are not
-scanned.
+scanned. The lengths are those that the scan-shift check (``make
+checks-top-scan``) traced and shifted on the release run's netlists:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 40 26
+   :widths: 14 12 20 54
 
    * - chains
      - clock
+     - ports
      - flops
-     - run
    * - 0 to 31
      - ``clk``
+     - south edge, below each partition column
      - chain ``8g + c`` is chain ``c`` of ``u_group<g>``, 351 or 352 flops
        each, 2,813 in a partition
-     - checks-placed (f7fe079), yola_cep-facing-1 (43c4883)
    * - 32 to 37
      - ``clk``
-     - the top's ``clk`` flops, 429 or 430 each at placement
-     - yola_cep-place (fea83ec)
+     - south edge, below the west region
+     - the top's ``clk`` flops, 429 or 430 each
    * - 38
      - ``pclk``
-     - the top's ``pclk`` flops, 85 at placement
-     - yola_cep-place (fea83ec)
+     - south edge, west of the keep-out
+     - the top's ``pclk`` flops, 85
 
-The final build has 13,916 scan flops in all (run yola_cep-facing-1). Each
-flop takes the previous flop's ``QN`` on its ``SI``, so a chain passes its
-pattern inverted or not according to its length and the buffers between its
-stages. The scan-shift check (``make checks-top-scan``) prints each chain's
-length and whether it inverts. No chain holds more than 600 flops.
+The block has 13,916 scan flops in all, and every chain shifted its pattern
+through in exactly its length. Each flop takes the previous flop's ``QN`` on
+its ``SI``, so a chain passes its pattern inverted or not according to its
+length and the inverters between its stages. Chains 0, 2 and 5 of each
+partition (block chains 0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26 and 29), chain
+32 and chain 38 invert. Every clock gate takes ``scan_en`` on its test
+enable.
 
 In mode ``shift``, ``scan_en`` is 1, both clocks run at 10 ns and every clock
 gate is held open through its test enable. In mode ``func``, ``scan_en`` is
@@ -430,23 +537,111 @@ The block holds 42 SRAMs of the kit:
      - eight along each partition's north edge
      - 1.2 mW enabled, a tenth otherwise
 
-With the duties of each workload these give 13.9 mW for all macros at full
-load, 10.0 mW for one packet every 8 cycles with groups 2 and 3 off and
-6.6 mW at idle (the Yola-CEP specification, section SRAM power). The power
-and IR runs added the full-load figure to each instance. At most one
-flow-table half and one state bank per partition are enabled in a cycle,
-and none in an idle cycle. The project's SRAM check found these rules met
-on the final netlists (run yola_cep-facing-1).
+At most one flow-table half and one state bank per partition are enabled in a
+cycle, and none in an idle cycle. The project's SRAM check found these rules
+met on the release run's netlists in the full-load and eighth workloads.
 
 The kit's macros have a typical timing view only, so the constraints derate
 their cells by 10% each way. The kit has no layout for them, and their cells
 in the handed-off GDS are empty.
 
-At full load and TT, the project's power check found 34.07 mW, of which
-21.00 mW in standard cells and 13.07 mW in the SRAMs, and idle at 10.5% of
-the standard cells' figure (run yola_cep-facing-1). Sign-off's own figure
-for the block is 75.3 mW at TT, because it counts each partition at 11.05 mW
-from the partition's own run.
+Power
+-----
+
+The power check (``make checks-top-power``) simulates each workload on the
+final netlists of both levels, reads their extracted parasitics at TT and
+charges each SRAM the figures above at the enable duty that the simulation
+counts, in place of the kit's Liberty. The workloads are defined in the
+Yola-CEP specification, section Power: full load is one new flow every 4
+cycles with all groups enabled, the eighth load one packet every 8 cycles
+with groups 2 and 3 disabled, and idle no traffic. On the release run's
+databases, in mW at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 13 13
+
+   * - workload
+     - top cells
+     - partition cells, each
+     - all cells
+     - top SRAMs
+     - partition SRAMs, all four
+     - block
+   * - full load
+     - 6.54
+     - 3.51 to 3.53
+     - 20.61
+     - 8.15
+     - 4.92
+     - 33.68
+   * - eighth
+     - 3.72
+     - 2.42 (groups 0, 1), 0.27 (groups 2, 3)
+     - 9.10
+     - 5.46
+     - 4.11
+     - 18.66
+   * - idle
+     - 0.92
+     - 0.23 to 0.24
+     - 1.86
+     - 2.76
+     - 3.84
+     - 8.46
+
+The per-level figures are sums over the units of the check's breakdown
+(``power/breakdown.tsv``). The bars apply to the standard cells: idle draws
+9.03% of the full load (bar 15%), and the eighth load 44.14% (bar 45%). The
+eighth load sits close to its bar because an enabled partition's root gate
+stays open between packets one every 8 cycles apart (the wake counter runs
+15 cycles), so its edge registers and ungated clock branches run at their
+full-load rate (run record "Power by unit and class, and the two power
+figures").
+
+Sign-off's own power check gives other totals, for causes that that run
+record traced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``signoff`` (release run)
+     - power check (release run)
+   * - partition, standard cells
+     - 1.12 mW
+     - 3.51 to 3.53 mW
+   * - partition, total
+     - 11.01 mW
+     - 4.74 mW
+   * - top, standard cells of its own
+     - 2.40 mW
+     - 6.54 mW
+   * - block
+     - 82.92 mW
+     - 33.68 mW
+
+- Window. Sign-off averages over the whole workload run (17,375.6 ns, with
+  reset, configuration and the drain), the power check over the full-load
+  window of 4,000 ns. On the same window the two agreed within 1.7% in the
+  partition's standard cells and within 1% in every top unit but the flow
+  table, on an earlier build (commit 7a57652).
+- SRAMs. The kit's fakeram Liberty charges every clock edge whether the
+  macro is enabled or not (about 2.7 mW a macro at 1 GHz), and sign-off adds
+  the specification's figure (``macro_mw``) on top of it. The power check
+  uses the specification's figures alone.
+- Partitions. Sign-off counts each partition at the figure of the
+  partition's own run, and drives the partition's ports from the SDC's
+  driver instead of the top's repeaters and wires.
+- Flow table. Sign-off's simulation gives unknown values fresh random
+  values, so the macros' read data toggles in cycles without a read, which
+  adds about 0.7 mW to the flow table's logic.
+
+The power check's figures follow the specification. The IR drop under
+Supply and bumps comes from sign-off's own power, 82.92 mW for the block
+against the power check's 33.68 mW at full load, most of the difference in
+the SRAMs' Liberty charge.
 
 Views
 -----
@@ -546,63 +741,51 @@ folder>``.
 Open items
 ----------
 
-.. warning::
-
-   The block is not released. Both levels pass sign-off, and the project
-   check of the density map fails. Each row below stands until its cause is
-   mended and the run that shows it is recorded.
-
-The rows of ``signoff/pending``, with their figures, from run
-yola_cep-leaf-3 (run record "yola_cep with levelling behind the gates and
-budgets read on the extraction") and the project checks on its databases:
+Release 1.0 passes sign-off at both levels under the release bars, and every
+project check but the density map passes. These items stand:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
-
-   * - pending row
-     - figure
-     - reason
-   * - ``power_density``
-     - the densest tile (1.64 W/mm2) is the front end's, 20 tiles west and
-       6 north of the southeast corner (yola_cep-leaf-3)
-     - the keep-out's sensor belongs beside the hottest logic, and the
-       floorplan has not yet followed the map (review finding B2 in the
-       Yola-CEP design review)
-
-The power check passes on yola_cep-leaf-3: one packet every 8 cycles with
-groups 2 and 3 off draws 44.14% of full load in standard cells (9.096 of
-20.608 mW at TT), and idle 9.03%. The clean run of commit 1da2c75 read
-45.46%, with the top's levelling buffers ahead of its clock gates.
-
-Other open items:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - item
-     - reason
-   * - the timing views and flat timing
-     - a pin capacitance covers the wire inside the block but not its
-       resistance, so the views do not show the ``bc_data[70]`` slew that
-       flat timing finds. Until it is mended, time the partitions flat, from
-       both levels' netlists and parasitics
-   * - ``pclk`` insertion delay and skew
-     - not given in any run record
-   * - the top's own scan chains in the final build
-     - their lengths are recorded only at placement (429 to 430 and 85
-       flops), and the scan-shift check prints the final ones
+     - figure, reason and what limits it
+   * - density map (``power_density`` in ``signoff/pending``, review
+       finding B2 in the Yola-CEP design review)
+     - The densest 20 um tile at full load, 1.64 W/mm2, is the front end's
+       at the west packet pins, 20 tiles west and 6 north of the southeast
+       corner, while the keep-out's sensor belongs beside the hottest logic.
+       Three floorplans were tried: the matcher array in each partition's
+       southeast corner, the delay line freed from the west column, and the
+       classifier fenced at the partition's corner with the east strip cut
+       to 45 um so that a partition tile borders the keep-out. The best tile
+       beside the keep-out reached 0.91 W/mm2 against 1.95 W/mm2 at the front
+       end (estimated at placement, run record "Third density attempt:
+       classifier at the corner, lane closed, judged at placement"). The
+       front end's logic sits at the west packet pins, and each partition's
+       switching datapath is fed from its west edge, both fixed by the
+       architecture. You may read the sensor as a die-temperature monitor
+       about 350 um from the hottest tiles.
+   * - timing views
+     - A view gives each input pin the capacitance of its net inside the
+       partition or top, but not the net's resistance, and one setup and
+       hold figure whatever the input slew, with a 320 ps slew limit on every
+       input. A slow net inside a block therefore shows only in flat timing,
+       which passes on the release run. Time the partitions flat, from both
+       levels' netlists and parasitics, when you change anything near their
+       pins.
    * - SRAM layouts
-     - the kit's macros are abstracts with typical timing only and empty
+     - The kit's macros are abstracts with typical timing only and empty
        cells in the GDS. The chip needs real memories with the same pins,
-       footprint and timing, and the power figures above are estimates
-   * - release 1.0
-     - the first clean ``make signoff RELEASE=1`` (commit 1da2c75, run
-       record "Clean make signoff of commit 1da2c75 with the release bars")
-       passed the partition and failed the top; the top's flow was mended
-       after it, and the clean run of the mended flow is not yet made
+       footprint and timing, and every power and IR figure above rests on
+       the specification's SRAM figures and is an estimate.
    * - the top's abstract at its north edge
-     - the obstructions end where the top's outermost shapes end, and leave
+     - The obstructions end where the top's outermost shapes end, and leave
        the 1.08 um core margin along the north edge open to the chip's
-       router
+       router.
+   * - the flow's own ``shift`` reports
+     - ``build/yola_cep/reports/final_shift_timing.rpt`` and the partition's
+       leave every register behind a clock gate untimed, because the timer
+       passes no clock edge through a gate whose test enable is a constant.
+       Sign-off and flat timing time them, so use those figures for
+       ``shift``.

@@ -703,7 +703,11 @@ beside the keep-out must itself be the densest. With the 60 um east strip,
 the southeast partition's east edge lies 20 um, one tile, west of the
 keep-out, so the tiles that touch the keep-out lie in the strip, which holds
 the merge, the report queue and APB. No partition tile can touch the
-keep-out until that lane closes.
+keep-out until that lane closes. A floorplan with a 45 um east strip, the
+classifier fenced at each partition's southeast corner and the merge beside
+the keep-out closed it, but at placement its best tile beside the keep-out
+drew an estimated 0.91 W/mm2 against 1.95 W/mm2 at the front end, so the
+strip stays at 60 um.
 
 The channels carry the signals between the west region, the east column of
 partitions and the east strip. The horizontal channel's west half takes the

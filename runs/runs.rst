@@ -304,3 +304,25 @@ names its record.
      - 
      - die 400 x 241.94 um
      - yola_cep_density_third_attempt
+   * - release-de9672b
+     - cep_group
+     - de9672b (release 1.0)
+     - clean ``make signoff RELEASE=1`` from an empty build folder: synthesis to GDS and views, every committed view rebuilt, ``signoff run --release``: ``SIGNOFF PASS``; project checks all pass
+     - +9.0 (sign-off)
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0 (deck passed)
+     - 26,709 cells, 55.2% utilization
+     - release_1_0
+   * - release-de9672b
+     - yola_cep
+     - de9672b (release 1.0)
+     - the same run: synthesis to GDS and views on the partition's committed views, every committed view rebuilt, placement identical to release-1da2c75's, ``signoff run --release``: ``SIGNOFF PASS``; project checks all pass but the density map
+     - +5.7 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 
+     - 0 (deck passed)
+     - 17,110 cells, 65.9% utilization
+     - release_1_0

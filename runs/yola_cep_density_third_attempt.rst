@@ -1,5 +1,5 @@
 Third density attempt: classifier at the corner, lane closed, judged at placement
-================================================================================
+=================================================================================
 
 Run yola_cep-density-3: the flow of commit 662ae7a with the changes in
 ``runs/yola_cep_density_third_attempt.patch``, taken through placement at
