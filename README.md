@@ -34,7 +34,7 @@ names another run.
 | die area | partition at most 12,400 um2, top at most 100,000 um2 | 12,314 um2, 99,665 um2 | |
 | setup at SS, routed | met | partition +9.0 ps, top +5.7 ps, flat +5.7 ps | |
 | hold at SS and FF, routed | met | partition +6.1 ps, top +3.0 ps, flat +3.0 ps, all at FF in both modes | |
-| hold cells | as few as the margins allow | partition 707 (was 5,218), top 586 (was 5,024) | `scripts/report_hold_cells.tcl` |
+| hold cells | as few as the margins allow | partition 707, top 586 | `scripts/report_hold_cells.tcl` on the release run's databases |
 | signal slew at SS | at most 0.32 ns | met at both levels | |
 | clock slew at TT | at most 60 ps | partition 48.1 ps, top 31.4 ps | |
 | port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 16.3 ps, top 13.4 ps (project check); port skew 30.7 and 35.3 ps (sign-off) | |
