@@ -13,9 +13,9 @@ handed off as well, for analysis across the hierarchy.
 
 This guide describes release 1.0, commit de9672b. Its figures come from the
 clean ``make signoff RELEASE=1`` of that commit (run release-de9672b, run
-record "Release 1.0: clean make signoff of commit de9672b"), in which both
-levels end ``SIGNOFF PASS`` under the release bars, unless a row names
-another run. The one project check that fails, the density map, and the
+record "Release 1.0: clean make signoff of commit de9672b") unless a row
+names another run. In that run both levels end ``SIGNOFF PASS`` under the
+release bars. The one project check that fails, the density map, and the
 other open items are listed at the end under Open items and in
 ``signoff/pending``. The behaviour at the pins is specified in the Yola-CEP
 interface, and the derivation of budgets and floorplan in the Yola-CEP
