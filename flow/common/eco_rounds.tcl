@@ -95,17 +95,7 @@ proc eco_rounds {stage rounds args} {
       global_route -start_incremental
       set dirty {}
     }
-    set violations [route_round $label $dirty]
-    if {$violations} {
-      set message "$label: $violations routing or antenna violations left, listed in\
-        $::build_dir/reports/${label}_drc.rpt"
-      if {$option(-violations) eq "error"} {
-        error $message
-      }
-      puts "WARNING $message"
-    }
-    extract_apart $label
-    set spef $::build_dir/reports/$label.spef
+    set spef [route_and_extract $label $dirty $option(-violations)]
     if {$option(-report) ne ""} {
       {*}$option(-report) $label
     }
@@ -117,6 +107,21 @@ proc eco_rounds {stage rounds args} {
     }
   }
   return $spef
+}
+
+# Route the changed nets and extract the layout
+# Routing or antenna violations that are left stop the stage, or only warn when violations is warn. Returns the SPEF.
+proc route_and_extract {label nets violations} {
+  set count [route_round $label $nets]
+  if {$count} {
+    set message "$label: $count routing or antenna violations left, listed in $::build_dir/reports/${label}_drc.rpt"
+    if {$violations eq "error"} {
+      error $message
+    }
+    puts "WARNING $message"
+  }
+  extract_apart $label
+  return $::build_dir/reports/$label.spef
 }
 
 # Route a round's changed nets

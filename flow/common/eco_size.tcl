@@ -96,20 +96,11 @@ proc size_on_extraction {stage spef args} {
   set neighbours [neighbour_nets $changed $dirty]
   puts "$stage: [llength $changed] cells resized or moved, [llength $dirty] nets and [llength $neighbours] of their\
     neighbours' nets routed again"
-  set violations [route_round $stage [lsort -unique [concat $dirty $neighbours]]]
-  if {$violations} {
-    set message "$stage: $violations routing or antenna violations left, listed in\
-      $::build_dir/reports/${stage}_drc.rpt"
-    if {$option(-violations) eq "error"} {
-      error $message
-    }
-    puts "WARNING $message"
-  }
-  extract_apart $stage
+  set spef [route_and_extract $stage [lsort -unique [concat $dirty $neighbours]] $option(-violations)]
   if {$option(-report) ne ""} {
     {*}$option(-report) $stage
   }
-  return $::build_dir/reports/$stage.spef
+  return $spef
 }
 
 # The line of report_parasitic_annotation that counts unannotated drivers

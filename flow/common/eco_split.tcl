@@ -80,17 +80,7 @@ proc split_on_extraction {stage spef args} {
     set neighbours [neighbour_nets $changed $dirty]
     puts "$label: $splits repeaters, [llength $dirty] nets and [llength $neighbours] of their neighbours' nets\
       routed again"
-    set violations [route_round $label [lsort -unique [concat $dirty $neighbours]]]
-    if {$violations} {
-      set message "$label: $violations routing or antenna violations left, listed in\
-        $::build_dir/reports/${label}_drc.rpt"
-      if {$option(-violations) eq "error"} {
-        error $message
-      }
-      puts "WARNING $message"
-    }
-    extract_apart $label
-    set spef $::build_dir/reports/$label.spef
+    set spef [route_and_extract $label [lsort -unique [concat $dirty $neighbours]] $option(-violations)]
     report_stage_timing $label
   }
   return $spef
