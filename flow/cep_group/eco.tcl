@@ -12,9 +12,15 @@ source $::env(FLOW_DIR)/cep_group/clocks.tcl
 set stage $::env(ECO_STAGE)
 read_db $build_dir/$::env(ECO_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
+
+# Hold every net to the sign-off slew limit
+# The cells' own limits lie above 320 ps, so repair at a 10% margin left 24 pins between 0.32 and 0.37 ns.
+set_max_transition 320 [current_design]
 
 # Keep each chain's end flops on time
 # Sign-off counts the flops at scan_in and scan_out as port registers, held within 50 ps of the registers'
@@ -141,20 +147,8 @@ proc fix_chain_ends {chain_count window} {
   puts "eco: $moved chain ends traded, [remove_dead_delays] buffers and delay cells left without loads removed"
 }
 
-# Extract the routed parasitics, then read the constraints
-# The SDC counts the port budgets from the register nearest the clock's mean arrival, which it picks as it is read,
-# so it is read on the extracted tree, as sign-off reads it. The parasitics are read again after the SDC, whose port
-# loads are timed wrongly until they are.
+# Extract the routed parasitics
 extract_apart ${stage}_routed
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/reports/${stage}_routed.spef
-}
-
-# Hold every net to the sign-off slew limit
-# The cells' own limits lie above 320 ps, so repair at a 10% margin left 24 pins between 0.32 and 0.37 ns.
-set_max_transition 320 [current_design]
 report_port_registers ${stage}_routed
 report_stage_timing ${stage}_routed
 

@@ -10,12 +10,6 @@ source $::env(FLOW_DIR)/cep_group/clocks.tcl
 
 read_db $build_dir/eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Read the constraints on the last round's extraction
-# As in the repair stage, so that the port budgets count from the register that sign-off picks.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/reports/eco_final.spef
-}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
