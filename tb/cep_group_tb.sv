@@ -2,6 +2,44 @@
 
 `timescale 1ns / 1ps
 
+// clock gate watch
+package cep_gate_watch;
+  int gates = 0;
+  int step_gates = 0;
+  int step_loads = 0;
+endpackage
+
+// One watch is bound to each of the kit's clock gate cells, and the one whose
+// instance path holds u_step_gate counts the loads of the state store's step
+// registers. Only cells keep their names in the flat design that the mutants
+// check simulates, so the gate cannot be reached by a hierarchical path.
+module cep_gate_watch_cell (
+  input logic GCLK
+);
+
+  bit step_gate = 1'b0;
+
+  initial begin
+    string path = $sformatf("%m");
+    for (int i = 0; i + 11 <= path.len(); i++) begin
+      if (path.substr(i, i + 10) == "u_step_gate") begin
+        step_gate = 1'b1;
+      end
+    end
+    cep_gate_watch::gates++;
+    if (step_gate) begin
+      cep_gate_watch::step_gates++;
+    end
+  end
+
+  always @(posedge GCLK) begin
+    if (step_gate) begin
+      cep_gate_watch::step_loads++;
+    end
+  end
+
+endmodule
+
 module cep_group_tb;
 
   // design ports
@@ -53,6 +91,8 @@ module cep_group_tb;
     .grp_valid (grp_valid)
   );
 
+  bind ICGx1_ASAP7_75t_R cep_gate_watch_cell u_gate_watch (.GCLK(GCLK));
+
   // partition timing, in cycles at the pins
   localparam int ACCESS_CYCLES  = 2;
   localparam int READ_LATENCY   = 3;
@@ -61,6 +101,9 @@ module cep_group_tb;
   localparam int MIN_WAKE_LEAD  = 4;
   localparam int MAX_WAKE_LEAD  = 15;
   localparam int MIN_BEATS      = 4;
+
+  // state store step load, after a packet's last beat
+  localparam int STEP_LATENCY = 5;
 
   // How long the partition's clock may run after each kind of activity.
   // Outside these windows the clock is stopped, so cfg_rdata must hold. An
@@ -115,6 +158,8 @@ module cep_group_tb;
   logic [3:0]   result_match [MAX_CYCLES];
   int           result_packet [MAX_CYCLES];
   bit           running [MAX_CYCLES];
+  bit           step_allowed [MAX_CYCLES];
+  bit           step_due [MAX_CYCLES];
   string        points [int];
 
   // activity that lets the partition's clock run
@@ -132,6 +177,7 @@ module cep_group_tb;
   int reads_checked = 0;
   int held_cycles = 0;
   int held_nonzero = 0;
+  int step_loads_checked = 0;
   int last_cycle = FIRST_CYCLE;
 
   // core clock from the period that the run is given
@@ -396,6 +442,8 @@ module cep_group_tb;
       read_due[t] = 1'b0;
       result_due[t] = 1'b0;
       running[t] = 1'b0;
+      step_allowed[t] = 1'b0;
+      step_due[t] = 1'b0;
     end
   endtask
 
@@ -492,6 +540,22 @@ module cep_group_tb;
     end
   endtask
 
+  // The step registers load once for each accepted packet, also for one
+  // whose result a reset then drops, and in every cycle of a core reset.
+  task automatic find_step_loads();
+    for (int t = 1; t + STEP_LATENCY < MAX_CYCLES; t++) begin
+      if (beat_valid[t] && beat_last[t]) begin
+        step_allowed[t + STEP_LATENCY] = 1'b1;
+      end
+    end
+    foreach (taken_last[i]) step_due[taken_last[i] + STEP_LATENCY] = 1'b1;
+    foreach (reset_cycles[i]) begin
+      for (int t = reset_cycles[i] + RESET_LATENCY; t < reset_cycles[i] + reset_lengths[i] + RESET_LATENCY; t++) begin
+        step_allowed[t] = 1'b1;
+      end
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Drive and check
   // -------------------------------------------------------------------------
@@ -582,6 +646,17 @@ module cep_group_tb;
       note_error($sformatf("cfg_rdata took %08h outside a read", cfg_rdata));
     end
     previous_rdata = cfg_rdata;
+
+    // step loads of the state store
+    if (cep_gate_watch::step_gates == 1) begin
+      if (cep_gate_watch::step_loads != 0 && !step_allowed[t]) begin
+        note_error("step registers loaded with no packet end or reset before (u_step_gate open)");
+      end else if (cep_gate_watch::step_loads == 0 && step_due[t]) begin
+        note_error($sformatf("step registers not loaded for the packet that ended in cycle %0d", t - STEP_LATENCY));
+      end
+      step_loads_checked += cep_gate_watch::step_loads;
+      cep_gate_watch::step_loads = 0;
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -607,6 +682,7 @@ module cep_group_tb;
     reset_lengths.push_back(RESET_CYCLES);
     read_vectors();
     find_running();
+    find_step_loads();
     watchdog_limit = last_cycle + TAIL_CYCLES + 100;
     $display("[%s] %0d packets over %0d cycles, clk period %.3f ns", test_name, packets, last_cycle, period_ns);
 
@@ -625,6 +701,17 @@ module cep_group_tb;
 
     $display("[%s] %0d results checked (%0d with a match), %0d reads, cfg_rdata held in %0d stopped cycles (%0d nonzero)",
              test_name, results_checked, matches_checked, reads_checked, held_cycles, held_nonzero);
+
+    // A netlist whose clock gates are plain logic has no cell to watch.
+    if (cep_gate_watch::gates == 0) begin
+      $display("[%s] no clock gate cells in this design, step loads not checked", test_name);
+    end else if (cep_gate_watch::step_gates != 1) begin
+      note_error($sformatf("%0d of %0d clock gate cells are u_step_gate, expected one", cep_gate_watch::step_gates,
+                           cep_gate_watch::gates));
+    end else begin
+      $display("[%s] %0d step loads checked at u_step_gate", test_name, step_loads_checked);
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
