@@ -148,6 +148,9 @@ bench's own share, which is the first row of the table below.
    * - with the partition bench
      - 30 of 30
      - 19 of 20
+   * - with the step-load watch (commit e4a83b0)
+     - 30 of 30
+     - 20 of 20
 
 Each of the five new catches fails a run of the partition bench:
 
@@ -177,3 +180,33 @@ partition stays at 28 of 30 and 16 of 20, above both bars. The ``bench`` check r
 top-level bench, so the partition bench runs under ``coverage`` and ``mutants``, and continuous
 integration now runs ``coverage`` for the partition. Gate-level simulation was not run with the
 partition bench.
+
+The step loads
+~~~~~~~~~~~~~~~
+
+The partition bench now watches the step registers of the state store. A watch module is bound to
+every clock gate cell of the kit (``ICGx1_ASAP7_75t_R``), and the one whose instance path holds
+``u_step_gate`` counts the edges of ``step_clk``. The step registers must load five cycles after
+the last beat of each accepted packet, and may also load five cycles after any other last beat,
+because a reset can drop an accepted packet's result, and in the cycles of a core reset. A load in
+any other cycle fails the run. The gate is found by its cell's instance name because the mutants
+check simulates a flat design in which only cells keep their names. Sign-off's gate-level
+simulation writes the kit's cells as logic and does not run the partition bench. A build with no
+clock gate cell prints that the step loads were not checked, and a build whose clock gate cells
+include no ``u_step_gate`` fails.
+
+``signoff run signoff/cep_group.toml --only lock,design,bench,mutants`` on commit e4a83b0 took
+4 minutes 31 seconds, with 269 seconds in the mutants check, and caught every drawn mutant. This is
+the last row of the table above. Sign-off counts survivor 95 as caught by the registers run. Put
+into the RTL by hand, the mutant fails each of the five runs at cycle 10, six cycles after the
+opening reset ends.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 269 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+The message is ``step registers loaded with no packet end or reset before (u_step_gate open)``.
+``signoff run signoff/cep_group.toml --only lock,design,coverage`` passes on the same commit, with
+191 of 191 lines and 52 of 52 branches covered.
