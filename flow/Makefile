@@ -145,7 +145,7 @@ $(BUILD)/cep_group/size.odb: $(BUILD)/cep_group/eco.odb $(call src,$(PROJECT_ROO
 
 # Fill, the final database and the GDS
 $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/size.odb \
-		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl)
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/finish.tcl $(PROJECT_ROOT)/flow/common/stream.py)
 	$(call stage,cep_group,finish) FINAL_DIR=$(GROUP_FINAL)
 
 # Hand-off views, one corner a session
@@ -329,7 +329,8 @@ $(BUILD)/yola_cep/size.odb: $(BUILD)/yola_cep/eco.odb $(call src,$(PROJECT_ROOT)
 # Fill, the final database and the GDS with the routed partition's layout
 # The top's stages before this one need only the partition's views, and this one its GDS, which make builds.
 $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.gds &: $(BUILD)/yola_cep/size.odb \
-		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl) $(GROUP_FINAL)/final.gds
+		$(call src,$(PROJECT_ROOT)/flow/yola_cep/finish.tcl $(PROJECT_ROOT)/flow/common/stream.py) \
+		$(GROUP_FINAL)/final.gds
 	$(call stage,yola_cep,finish) FINAL_DIR=$(TOP_FINAL) GROUP_GDS=$(GROUP_FINAL)/final.gds
 
 # Layout pictures of the routed and the final top

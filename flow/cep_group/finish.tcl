@@ -28,15 +28,16 @@ puts "finish: wrote final.odb, final.def and cep_group.v in $final_dir"
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-write_sdc $final_dir/cep_group.sdc
+write_sdc -no_timestamp $final_dir/cep_group.sdc
 
 # Stream the GDS
 # KLayout finds the LEF files relative to the DEF's folder, so the technology file is written there. A GDS
-# streamed with paths from elsewhere loses its vias with only a warning.
+# streamed with paths from elsewhere loses its vias with only a warning. The platform's merge is run by
+# common/stream.py, which writes no dates, so the same layout streams to the same bytes.
 exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py --template $::env(KLAYOUT_TECH_FILE) \
   --output $final_dir/klayout.lyt --lef-files $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
   --reference-dir $final_dir
 exec $::env(KLAYOUT_CMD) -zz -rd design_name=cep_group -rd in_def=$final_dir/final.def \
   -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd layer_map= -rd tech_file=$final_dir/klayout.lyt \
-  -rd out_file=$final_dir/final.gds -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
+  -rd out_file=$final_dir/final.gds -r $::env(FLOW_DIR)/common/stream.py >@ stdout 2>@ stderr
 puts "finish: wrote $final_dir/final.gds"

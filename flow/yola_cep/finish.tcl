@@ -34,12 +34,13 @@ puts "finish: wrote final.odb, final.def and yola_cep.v in $final_dir"
 # Stream the GDS
 # KLayout finds the LEF files relative to the DEF's folder, so the technology file is written there. A GDS
 # streamed with paths from elsewhere loses its vias with only a warning. The SRAMs have no layout in the kit,
-# and the platform lets their cells stay empty.
+# and the platform lets their cells stay empty. The platform's merge is run by common/stream.py, which writes
+# no dates, so the same layout streams to the same bytes.
 exec $::env(PYTHON_EXE) $::env(UTILS_DIR)/generate_klayout_tech.py --template $::env(KLAYOUT_TECH_FILE) \
   --output $final_dir/klayout.lyt --lef-files $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
   $::env(GROUP_LEF) --reference-dir $final_dir
 exec $::env(KLAYOUT_CMD) -zz -rd design_name=yola_cep -rd in_def=$final_dir/final.def \
   -rd in_files=[concat $::env(GDS_FILES) $group_gds] -rd seal_file= -rd layer_map= \
-  -rd tech_file=$final_dir/klayout.lyt -rd out_file=$final_dir/final.gds -r $::env(UTILS_DIR)/def2stream.py \
+  -rd tech_file=$final_dir/klayout.lyt -rd out_file=$final_dir/final.gds -r $::env(FLOW_DIR)/common/stream.py \
   >@ stdout 2>@ stderr
 puts "finish: wrote $final_dir/final.gds with the partition's layout from $group_gds"
