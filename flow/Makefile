@@ -36,8 +36,8 @@ stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
 # The procedures that write views serve only the view stages, the repair rounds, sizing and splitting only the
 # repair and sizing stages, and the shift-mode settings only the reports, which name them.
-STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl eco_rounds.tcl eco_size.tcl \
-	eco_split.tcl shift_mode.tcl), \
+STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl spef.tcl eco_rounds.tcl \
+	eco_size.tcl eco_split.tcl shift_mode.tcl), \
 	$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
 ECO_COMMON = $(call src,$(PROJECT_ROOT)/flow/common/eco_rounds.tcl)
 SIZE_COMMON = $(ECO_COMMON) $(call src,$(PROJECT_ROOT)/flow/common/eco_size.tcl)
@@ -150,7 +150,8 @@ $(GROUP_FINAL)/final.odb $(GROUP_FINAL)/final.gds &: $(BUILD)/cep_group/size.odb
 
 # Hand-off views, one corner a session
 # With several corners loaded, every timing view would get the slow corner's clock-to-output.
-$(GROUP_VIEW_FILES) &: $(GROUP_FINAL)/final.odb $(call src,$(PROJECT_ROOT)/flow/cep_group/views.tcl)
+$(GROUP_VIEW_FILES) &: $(GROUP_FINAL)/final.odb \
+		$(call src,$(PROJECT_ROOT)/flow/cep_group/views.tcl $(PROJECT_ROOT)/flow/common/spef.tcl)
 	$(call stage_file,cep_group,cep_group/views.tcl,views_slow) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=slow
 	$(call stage_file,cep_group,cep_group/views.tcl,views_fast) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=fast
 	$(call stage_file,cep_group,cep_group/views.tcl,views_typ) FINAL_DIR=$(GROUP_FINAL) VIEW_CORNER=typ

@@ -2,6 +2,7 @@
 
 set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_TCL)
+source $::env(FLOW_DIR)/common/spef.tcl
 set final_dir $::env(FINAL_DIR)
 set corner $::env(VIEW_CORNER)
 
@@ -20,7 +21,7 @@ puts "views: $corner corner of $final_dir/final.odb"
 # The kit has one set of extraction rules, so every corner's parasitics are the same.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final_dir/cep_group_$corner.spef
+write_undated_spef $final_dir/cep_group_$corner.spef
 read_spef $final_dir/cep_group_$corner.spef
 
 # Read the constraints without the port drivers

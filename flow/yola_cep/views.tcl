@@ -3,6 +3,7 @@
 set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_TCL)
 source $::env(FLOW_DIR)/common/pin_loads.tcl
+source $::env(FLOW_DIR)/common/spef.tcl
 set final_dir $::env(FINAL_DIR)
 set view_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
@@ -24,7 +25,7 @@ puts "views: $corner corner of $final_dir/final.odb"
 # The kit has one set of extraction rules, so every corner's parasitics are the same.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $view_dir/yola_cep_$corner.spef
+write_undated_spef $view_dir/yola_cep_$corner.spef
 read_spef $view_dir/yola_cep_$corner.spef
 puts "views: wrote yola_cep_$corner.spef"
 
