@@ -140,6 +140,25 @@ TREE_DB="$root/build/cep_group/grt.odb" SLOW_DB="$work/clock_leaf.odb" \
 expect_fail clock_tree "port registers lie over 30 ps from the mean" \
   python3 "$scripts/check_clock_tree.py" --top cep_group --db "$work/clock_leaf.odb" --work "$work"
 
+# Hand a dated GDS and a SPEF straight from write_spef to the manifest
+echo "run.sh: writing a GDS and a SPEF that carry the date of this run"
+rm -rf "$work/dated"
+mkdir -p "$work/dated"
+python3 -c "import sys, klayout.db as db
+layout = db.Layout()
+layout.create_cell('dated')
+layout.write(sys.argv[1])" "$work/dated/dated.gds"
+{
+  printf '*SPEF "IEEE 1481-1998"\n*DESIGN "dated"\n*DATE "%s"\n*VENDOR ""\n' "$(date '+%H:%M:%S %A %B %d, %Y')"
+  printf '*PROGRAM ""\n*VERSION ""\n*DESIGN_FLOW ""\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER [ ]\n'
+  printf '*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+} >"$work/dated/dated.spef"
+expect_fail manifest_gds_date "carries a date in 2 GDS headers" \
+  python3 "$scripts/handoff_manifest.py" --root "$work/dated" --out "$work/dated/MANIFEST.txt" "$work/dated/dated.gds"
+expect_fail manifest_spef_date "not at time 0" \
+  python3 "$scripts/handoff_manifest.py" --root "$work/dated" --out "$work/dated/MANIFEST.txt" \
+    "$work/dated/dated.spef"
+
 if [ "$failures" -ne 0 ]; then
   echo "run.sh: FAIL $failures checks did not fail as expected"
   exit 1
