@@ -726,12 +726,15 @@ with the partition's own GDS, and if any differs, it reads the partition's
 GDS over those cells and checks them again. The top cell is left unchanged.
 
 ``build/handoff/MANIFEST.txt`` lists the GDS, netlists and SPEF files of both
-levels with their size and SHA-256 checksum. The LEF, Liberty and SDC files
-are small enough to commit. ``make handoff-commit`` copies them and the
-manifest into ``views/``, and ``signoff run`` compares each committed view
-with the one just built (its check ``rebuilt``, where a Liberty figure may
-differ by 1% or 0.5 ps). A rebuild of either level therefore fails sign-off
-until you run ``make handoff-commit`` and commit ``views/``.
+levels with their size and SHA-256 checksum. The GDS files carry no dates and
+every SPEF is dated 1 January 1970, so a rebuild of the same layout gives the
+same checksums. The manifest stops on a file that carries the date of its run.
+The LEF, Liberty and SDC files are small enough to commit.
+``make handoff-commit`` copies them and the manifest into ``views/``, and
+``signoff run`` compares each committed view with the one just built (its
+check ``rebuilt``, where a Liberty figure may differ by 1% or 0.5 ps). A
+rebuild of either level therefore fails sign-off until you run
+``make handoff-commit`` and commit ``views/``.
 
 To hand off an earlier build without remaking it, name its folders on
 make's command line, as in ``make handoff
