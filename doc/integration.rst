@@ -315,6 +315,8 @@ The top's port budgets count from the top's own registers in that check, as
 in the top's own timing. In ``shift`` mode the check holds ``scan_en`` at 1
 at the flops and leaves the clock gates' test enables free, because the
 timer passes no clock edge through a gate whose test enable is a constant.
+The flow's own ``shift`` reports of both levels hold it the same way, so they
+time every register behind a clock gate too.
 
 Pin map
 -------
@@ -783,9 +785,3 @@ project check but the density map passes. These items stand:
      - The obstructions end where the top's outermost shapes end, and leave
        the 1.08 um core margin along the north edge open to the chip's
        router.
-   * - the flow's own ``shift`` reports
-     - ``build/yola_cep/reports/final_shift_timing.rpt`` and the partition's
-       leave every register behind a clock gate untimed, because the timer
-       passes no clock edge through a gate whose test enable is a constant.
-       Sign-off and flat timing time them, so use those figures for
-       ``shift``.

@@ -96,45 +96,8 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Hold scan_en at 1 at its loads in shift mode, except at the clock gates
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with the SDC's constant on
-# the port every gated register of shift mode went untimed, nine in ten of the partitions' and the top's. The
-# constant is put on every other load instead, through buffers and inverters, and the paths into the gates' test
-# enables are left out: shift mode holds scan_en at 1, so those pins never change.
-proc flat_shift_enable {} {
-  set gates {}
-  set held 0
-  set pending [list [list [sta::find_pin scan_en] 1]]
-  set seen [dict create]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry driver value
-    set iterator [$driver connected_pin_iterator]
-    while {[$iterator has_next]} {
-      set pin [$iterator next]
-      if {![$pin is_leaf] || ![$pin is_load] || [dict exists $seen [get_full_name $pin]]} continue
-      dict set seen [get_full_name $pin] 1
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend pending [list [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] $value]
-      } elseif {[regexp {^INV} $master]} {
-        lappend pending [list [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] [expr {!$value}]]
-      } elseif {[regexp {^ICG} $master]} {
-        lappend gates $pin
-      } else {
-        set_case_analysis $value $pin
-        incr held
-      }
-    }
-    $iterator finish
-  }
-  if {![llength $gates] || !$held} {
-    error "flat: scan_en reaches [llength $gates] clock gates and $held other pins"
-  }
-  set_false_path -to $gates
-  puts "flat: scan_en held at $held pins, [llength $gates] clock gates' test enables left free"
-}
+# Read the procedure that holds scan_en at its loads in shift mode
+source [file join [file dirname [info script]] .. flow common shift_mode.tcl]
 
 # Apply the mode's constraints, with propagated clocks once a tree exists
 # Each at_mean_arrival of the SDC takes the top's own registers, as above. An SDC without such a call would count
@@ -146,7 +109,8 @@ if {$::env(FLAT_TREE)} {
 set channel [open $::env(FLAT_SDC)]
 set sdc [read $channel]
 close $channel
-if {$::env(FLAT_MODE) eq "shift" && [regsub -all {set_case_analysis 1 \[get_ports scan_en\]} $sdc flat_shift_enable sdc] != 1} {
+if {$::env(FLAT_MODE) eq "shift"
+    && [regsub -all {set_case_analysis 1 \[get_ports scan_en\]} $sdc {hold_scan_enable_in_shift flat} sdc] != 1} {
   error "flat: $::env(FLAT_SDC) does not hold scan_en at 1 once in shift mode"
 }
 set calls [regsub -all {\[at_mean_arrival } $sdc {[flat_top_arrival } sdc]

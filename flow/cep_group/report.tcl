@@ -14,8 +14,11 @@ file mkdir $build_dir/reports
 set mode $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+
+# Move shift mode's constant on scan_en from the port to its loads
 if {$mode eq "shift"} {
-  hold_scan_apart_in_shift
+  unset_case_analysis [get_ports scan_en]
+  hold_scan_enable_in_shift report
 }
 check_constraints
 report_port_registers final_$mode

@@ -1,34 +1,41 @@
-# Shift-mode timing in the flow's reports, for both levels
+# Shift-mode scan enable, for the flow's reports and the flat timing check
 
-# Hold the scan muxes and clock gates apart in shift
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which at the top left 5,185
-# endpoints behind the gates untimed, and every endpoint of the partition behind its root gate. Sign-off times
-# them, so the reports hold the flops' scan enables at 1 and the gates' test enables at 0, through which the clock
-# passes with the same delay.
-proc hold_scan_apart_in_shift {} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  set gate_enables {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^SDF} $master]} {
-      lappend scan_enables [shift_timing_pin $inst SE]
-    } elseif {[regexp {^ICG} $master]} {
-      lappend gate_enables [shift_timing_pin $inst SE]
+# Hold scan_en at 1 at its loads, except at the clock gates
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the SDC's constant on the
+# port would leave every gated register of shift mode untimed. The constant is put on every other load instead,
+# through buffers and inverters, and the paths into the gates' test enables are false paths: shift mode holds
+# scan_en at 1, so those pins never change.
+proc hold_scan_enable_in_shift {caller} {
+  set gates {}
+  set held 0
+  set pending [list [list [sta::find_pin scan_en] 1]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry driver value
+    set iterator [$driver connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {![$pin is_leaf] || ![$pin is_load] || [dict exists $seen [get_full_name $pin]]} continue
+      dict set seen [get_full_name $pin] 1
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [list [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] $value]
+      } elseif {[regexp {^INV} $master]} {
+        lappend pending [list [lindex [get_pins -of_objects $cell -filter "direction == output"] 0] [expr {!$value}]]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend gates $pin
+      } else {
+        set_case_analysis $value $pin
+        incr held
+      }
     }
+    $iterator finish
   }
-  if {![llength $scan_enables] || ![llength $gate_enables]} {
-    error "report: [llength $scan_enables] scan flops and [llength $gate_enables] clock gates found"
+  if {![llength $gates] || !$held} {
+    error "$caller: scan_en reaches [llength $gates] clock gates and $held other pins"
   }
-  set_case_analysis 1 $scan_enables
-  set_case_analysis 0 $gate_enables
-  puts "report: scan enables of [llength $scan_enables] flops at 1, test enables of [llength $gate_enables] gates at 0"
-}
-
-proc shift_timing_pin {inst name} {
-  set pin [sta::find_pin [$inst getName]/$name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "report: the timer has no pin [$inst getName]/$name"
-  }
-  return $pin
+  set_false_path -to $gates
+  puts "$caller: scan_en held at $held pins, [llength $gates] clock gates' test enables left free"
 }

@@ -25,9 +25,10 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# Hold the scan muxes and clock gates apart in shift, as flow/common/shift_mode.tcl says
+# Move shift mode's constant on scan_en from the port to its loads
 if {$mode eq "shift"} {
-  hold_scan_apart_in_shift
+  unset_case_analysis [get_ports scan_en]
+  hold_scan_enable_in_shift report
 }
 check_constraints
 set partitions {}
