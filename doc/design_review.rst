@@ -7,8 +7,9 @@ floorplan and the clock tree. Each row below is a case that broke the plan
 as it then stood. The Yola-CEP specification describes the design with each
 fix in place, and no requirement was eased. Rows O1 to O5 concern ordinary
 operation, L1 to L5 limits, errors and mode changes, and B1 and B2 the
-budgets. R1 to R4 come from a second pass over the amended clocking and
-reset scheme, and R4 found the plan already correct. The last column names
+budgets. D1 to D5 review the fourth floorplan for the density map. R1 to R4
+come from a second pass over the amended clocking and reset scheme, and R4
+found the plan already correct. The last column names
 what you run to see that the fault stays fixed.
 
 .. list-table::
@@ -130,6 +131,51 @@ what you run to see that the fault stays fixed.
        partition's southeast quadrant. A measured density map decides, and
        the floorplan follows it.
      - power-density map script
+   * - D1
+     - The fourth floorplan cuts the east strip to 40 um, so ``u_group3``
+       abuts the keep-out, and 42 of its east pins (``grp_``, ``cfg_``) face a
+       region with nothing below M8, which the top cannot route to.
+     - high
+     - A lane of at least 5 um stays between ``u_group3`` and the keep-out
+       (east strip 45 um).
+     - run yola_cep-density-4 (floorplan only); the top's routing of the
+       variant was not reached
+   * - D2
+     - The four partitions are identical, so their copies of the tile beside
+       the keep-out tie, and grid alignment alone put the north copies ahead
+       in release 1.0's map (1.018 against 0.960 W/mm2).
+     - high
+     - ``u_group3``'s copy must lead the best other copy by 5%, through the
+       top's own switching cells beside the keep-out or the partitions'
+       offsets against the tile grid within the 12 um channel rule.
+     - open: the merge fence beside the keep-out stopped global placement
+       twice in run yola_cep-density-4
+   * - D3
+     - Moving or padding the ingress registers costs setup that the top
+       lacks: +5.7 ps at release 1.0, and 7.8 ps lost at placement when 129
+       ingress registers were moved.
+     - high
+     - The ingress stays compact at the packet pins, and only the delay line
+       and the broadcast fan-out are thinned.
+     - run yola_cep-density-4, top setup +2.3 ps at placement
+   * - D4
+     - The placement estimate reuses release 1.0's instance power and spreads
+       the clock trees over the registers, so it misses the wire and clock
+       power that spreading adds, and it leaves out the eighth-load figure
+       (44.14% against 45%).
+     - medium
+     - A variant is judged after the clock tree and global route on its own
+       database, with the power check of all three workloads run first.
+     - open: run yola_cep-density-4 stopped before the top's clock tree, and
+       its map is the placement estimate
+   * - D5
+     - A fenced array at 0.62 density stalled detailed route in the
+       partition, and at 0.5 the tile beside the keep-out draws about
+       0.86 W/mm2, which sets how far the front end must be thinned.
+     - high
+     - The classifier fence is routed in the partition before any top work.
+     - run cep_group-fence-4: the fence at 0.55 failed global route (1,171
+       overflow), so the variant went no further
    * - R1
      - A group is disabled between a packet's first and last beat. The group
        enable was one of the root gate's running terms, so the clock stopped

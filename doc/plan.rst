@@ -709,6 +709,17 @@ the keep-out closed it, but at placement its best tile beside the keep-out
 drew an estimated 0.91 W/mm2 against 1.95 W/mm2 at the front end, so the
 strip stays at 60 um.
 
+The tiles that must be hottest are the three west of the keep-out and the
+two above it, because the sensor reads only the heat beside it. With a 45 um
+strip, the column west of the keep-out holds the partition's east 15 um and
+a 5 um lane, which must stay open for the pins that face the keep-out. A
+classifier fenced in that column at a routable density puts at most about
+0.29 mW (0.72 W/mm2) into a tile, so every tile of the front end and of the
+broadcast boundary must stay below the tile beside the keep-out, and that
+tile must lead the best of its three copies in the other partitions by 5%.
+A fourth floorplan with the classifier in a 21.1 um fence along the east
+edge failed the partition's global route, so the 60 um strip stands.
+
 The channels carry the signals between the west region, the east column of
 partitions and the east strip. The horizontal channel's west half takes the
 broadcast and wake to the east column (152 signals), and its east half takes

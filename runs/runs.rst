@@ -326,3 +326,36 @@ names its record.
      - 0 (deck passed)
      - 17,110 cells, 65.9% utilization
      - release_1_0
+   * - cep_group-sdc-after
+     - cep_group
+     - 9b51962
+     - repair stage with the SDC read on the extraction: first round setup +0.2 ps, hold +5.5 ps, eight pins up to 334.2 ps of slew; second round stopped in repair_timing (GRT-0703); stages of release 1.0 restored in 561f807
+     - +0.2 (first round)
+     - 0
+     - +5.5 (FF)
+     - 
+     - 0 (first round)
+     - 
+     - yola_cep_density_fourth_attempt
+   * - cep_group-fence-4
+     - cep_group
+     - c10a08c with patch
+     - classifier fenced 21.1 um wide along the east edge at 0.55, matchers west of it: clock tree built, global route stopped (GRT-0116) with 1,171 overflow in the northeast quarter; not adopted
+     - -66.7 (placement), -0.2 (tree)
+     - 
+     - -24.6 (FF, tree)
+     - 1,171
+     - not run
+     - 
+     - yola_cep_density_fourth_attempt
+   * - yola_cep-density-4
+     - yola_cep
+     - c10a08c with patch
+     - placement with the ingress alone in the front column and the delay line, parser and hash padded (merge fence left out after two placement stops), map estimated on the fenced partition's placement: densest tile 1.99 W/mm2 at the delay line, best tile beside the keep-out 0.44 W/mm2 (rank 72); not adopted
+     - +2.3 (placement, SS)
+     - 0
+     - not run
+     - not run
+     - not run
+     - die 400 x 241.94 um
+     - yola_cep_density_fourth_attempt

@@ -51,7 +51,7 @@ names another run.
 | density map | densest tile beside the keep-out | fails: 1.64 W/mm2 at the front end's west pins | pending, three attempts |
 | scan | every chain shifts | 39 chains, 13,916 flops, at most 430 a chain | |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.0% | |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 16 of 20 with the top's bench (30 and 19 with its own bench, run record "Mutants on the top-level bench"), top 30 of 30 and 17 of 20 | |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 16 of 20 with the top's bench, top 30 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 with its own bench | own bench: commit e4a83b0 (run record "Mutants on the top-level bench") |
 
 The partition and top figures are `signoff`'s, the flat, power, clock-tree,
 cell-share, SRAM, scan and density figures the project's checks'
@@ -105,10 +105,29 @@ Closed:
   level's sign-off and checks as soon as that level is built (2 h 39 min on
   15 cores for release 1.0); `RELEASE=1` makes its sign-off runs release runs.
 
+Since release 1.0 (not yet in a release):
+- The partition's own bench watches the state store's step clock gate and
+  catches the last control mutant that survived it.
+- The finish stages write each GDS without dates, the view stages date each
+  SPEF at time 0, and the hand-off manifest refuses a dated file, so a
+  second hand-off of the same layout matches the manifest byte for byte.
+- The flow's shift reports hold `scan_en` at its loads but the clock gates'
+  test enables, as flat timing does, from one procedure
+  (`flow/common/shift_mode.tcl`).
+- The repair, size and split passes share one procedure that routes the
+  changed nets and extracts the layout (`route_and_extract`), and the
+  density map and its estimate share one tile module
+  (`scripts/power_tiles.py`).
+
 Open:
+- Release 1.1 has not been made: no clean `make signoff RELEASE=1` of the
+  changes above has run yet, so release 1.0 stays the current release.
 - Review finding B2 (`signoff/pending`): the densest tile at full load
   (1.64 W/mm2) is the front end's, at the west packet pins, not beside the
-  keep-out. Three attempts were made: the matcher array in each partition's
+  keep-out. Four attempts were made. The fourth (run record "Fourth density
+  attempt: classifier in the east tile column, front end padded") fenced the
+  classifier along each partition's east edge, and that partition failed
+  global route with 1,171 overflow. The first three: the matcher array in each partition's
   southeast region, the delay line freed from the west column, and the
   classifier fenced at the partition's corner with the east strip cut to
   45 um (run record "Third density attempt: classifier at the corner, lane
@@ -117,14 +136,9 @@ Open:
   west packet pins and each partition's switching datapath is fed from its
   west edge, both fixed by the architecture.
 - The partition's repair and size stages still read the SDC before the
-  extraction, as the top's did before commit 6dc676e; the partition passes,
-  and changing them rebuilds it.
-- The repair, size and split stages repeat one block of lines (route the
-  changed nets, report what is left); moving it into one procedure reruns
-  both levels' repair stages.
-- The flow's own `shift` reports leave the registers behind clock gates
-  untimed, because the timer passes no clock edge through a gate whose test
-  enable is a constant; sign-off and flat timing time them.
+  extraction, as the top's did before commit 6dc676e. Read after it (run
+  cep_group-sdc-after), the second repair round stopped in repair_timing
+  (GRT-0703), so release 1.0's stages stand.
 - The integration guide lists what the chip must still supply or watch: real
   SRAM layouts, flat timing near the partitions' pins, and the top's
   abstract along its north edge.
