@@ -138,8 +138,9 @@ what you run to see that the fault stays fixed.
      - high
      - A lane of at least 5 um stays between ``u_group3`` and the keep-out
        (east strip 45 um).
-     - run yola_cep-density-4 (floorplan only); the top's routing of the
-       variant was not reached
+     - runs yola_cep-density-4 (floorplan) and yola_cep-density-5: with the
+       lane the top's global route had no overflow and no guide below M8
+       over the keep-out; not routed in detail
    * - D2
      - The four partitions are identical, so their copies of the tile beside
        the keep-out tie, and grid alignment alone put the north copies ahead
@@ -166,8 +167,10 @@ what you run to see that the fault stays fixed.
      - medium
      - A variant is judged after the clock tree and global route on its own
        database, with the power check of all three workloads run first.
-     - open: run yola_cep-density-4 stopped before the top's clock tree, and
-       its map is the placement estimate
+     - run yola_cep-map-5: both levels' own databases (top at global route,
+       partition routed), three workloads simulated (eighth 44.14%, idle
+       8.67%), map 1.41 W/mm2 densest against the placement estimate's
+       1.99 for the same top placement; fails the map
    * - D5
      - A fenced array at 0.62 density stalled detailed route in the
        partition, and at 0.5 the tile beside the keep-out draws about
@@ -175,7 +178,9 @@ what you run to see that the fault stays fixed.
      - high
      - The classifier fence is routed in the partition before any top work.
      - run cep_group-fence-4: the fence at 0.55 failed global route (1,171
-       overflow), so the variant went no further
+       overflow). Run cep_group-fence-5: the fence at the corner at 0.50 with
+       a channel below the bank row routed with no violation; its tile beside
+       the keep-out draws 0.50 W/mm2 (run yola_cep-map-5)
    * - R1
      - A group is disabled between a packet's first and last beat. The group
        enable was one of the root gate's running terms, so the clock stopped

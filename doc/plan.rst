@@ -718,7 +718,13 @@ classifier fenced in that column at a routable density puts at most about
 broadcast boundary must stay below the tile beside the keep-out, and that
 tile must lead the best of its three copies in the other partitions by 5%.
 A fourth floorplan with the classifier in a 21.1 um fence along the east
-edge failed the partition's global route, so the 60 um strip stands.
+edge failed the partition's global route. A fifth, with the classifier
+fenced at the corner at 0.50 and a channel left below the bank row's east
+end, routed clean, but on its own databases at global route the tile
+beside the keep-out drew 0.50 W/mm2 against 1.41 W/mm2 at the delay line
+and 1.20 W/mm2 at each partition's broadcast boundary, where the port
+registers and the partition's clock root sit in every copy. Both bounds
+would have to fall below about 0.48 W/mm2, so the 60 um strip stands.
 
 The channels carry the signals between the west region, the east column of
 partitions and the east strip. The horizontal channel's west half takes the

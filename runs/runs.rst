@@ -359,3 +359,36 @@ names its record.
      - not run
      - die 400 x 241.94 um
      - yola_cep_density_fourth_attempt
+   * - cep_group-fence-5
+     - cep_group
+     - 651d537 with patch
+     - classifier fenced 40.7 x 35.9 um at the southeast corner at 0.50, matchers west of it, a channel below the bank row's east end: detailed route with no violation (D5); not adopted
+     - -42.7 (placement), -33.9 (global route)
+     - -64.1 (global route)
+     - -36.6 (FF, global route)
+     - 0
+     - 0 (router)
+     - 
+     - yola_cep_density_fifth_attempt
+   * - yola_cep-density-5
+     - yola_cep
+     - 651d537 with patch
+     - the fourth attempt's top on the committed partition views, through clock tree and global route: no overflow, no guide below M8 over the keep-out; not routed in detail
+     - +0.7 (clk, global route)
+     - 
+     - -14.9 (FF, global route)
+     - 0
+     - not run
+     - die 400 x 241.94 um
+     - yola_cep_density_fifth_attempt
+   * - yola_cep-map-5
+     - yola_cep
+     - 651d537 with patch
+     - power of the three workloads and the density map on yola_cep-density-5's global route and cep_group-fence-5's detailed route: eighth 44.14%, idle 8.67%; densest tile 1.41 W/mm2 at the delay line, best beside the keep-out 0.50 W/mm2 (rank 56); fails the map
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - yola_cep_density_fifth_attempt
