@@ -392,3 +392,14 @@ names its record.
      - 
      - 
      - yola_cep_density_fifth_attempt
+   * - cep_group-sdc-after-2
+     - cep_group
+     - 651d537 with patch
+     - from release 1.0's detailed route: one repair round with the SDC read on the extraction, a split pass (one repeater) and size with slew and setup repair; ``signoff`` passed every group but ``rebuilt`` (no hand-off built to compare); not in release 1.1
+     - +13.0 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 
+     - 0 (deck passed)
+     - 26,685 cells, 55.2% utilization
+     - cep_group_sdc_after_second
