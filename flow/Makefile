@@ -34,9 +34,9 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-# The procedures that write views serve only the view stages, the repair rounds, sizing and splitting only the
+# The procedures that write and order views serve only the view stages, the repair rounds, sizing and splitting only the
 # repair and sizing stages, and the shift-mode settings only the reports, which name them.
-STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl spef.tcl eco_rounds.tcl \
+STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl spef.tcl liberty_order.tcl eco_rounds.tcl \
 	eco_size.tcl eco_split.tcl shift_mode.tcl), \
 	$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
 ECO_COMMON = $(call src,$(PROJECT_ROOT)/flow/common/eco_rounds.tcl)

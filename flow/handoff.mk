@@ -96,7 +96,8 @@ $(HANDOFF_GROUP)/cep_group.v $(HANDOFF_GROUP)/cep_group_pg.v &: $(HANDOFF_GROUP_
 TOP_VIEW_INPUTS = $(HANDOFF_TOP_DIR)/final.odb \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_GROUP_DIR)/cep_group_$(corner).lib) \
 	$(call src,$(PROJECT_ROOT)/flow/yola_cep/views.tcl $(PROJECT_ROOT)/flow/common/pin_loads.tcl \
-	$(PROJECT_ROOT)/flow/common/spef.tcl $(PROJECT_ROOT)/constraints/yola_cep.sdc)
+	$(PROJECT_ROOT)/flow/common/spef.tcl $(PROJECT_ROOT)/flow/common/liberty_order.tcl \
+	$(PROJECT_ROOT)/constraints/yola_cep.sdc)
 top_views = $(call handoff_session,yola_cep,flow/yola_cep/views.tcl,views_$(1)) FINAL_DIR=$(HANDOFF_TOP_DIR) \
 	VIEW_CORNER=$(1)
 

@@ -159,6 +159,51 @@ expect_fail manifest_spef_date "not at time 0" \
   python3 "$scripts/handoff_manifest.py" --root "$work/dated" --out "$work/dated/MANIFEST.txt" \
     "$work/dated/dated.spef"
 
+# The hand-off's Liberty order: the same arcs in either order give the same view, and an unclosed group stops it
+echo "run.sh: liberty_order"
+mkdir -p "$work/liberty_order"
+arc() {
+  printf '      timing() {\n        related_pin : "%s";\n        timing_type : %s;\n        rise_constraint(scalar) {\n' "$1" "$2"
+  printf '          values("%s");\n        }\n      }\n' "$3"
+}
+{
+  printf 'library (order) {\n  cell (order) {\n    pin(scan_en) {\n      direction : input;\n'
+  arc pclk setup_rising -144.6; arc pclk hold_rising 272.9; arc clk setup_rising 341.5; arc clk hold_rising 530.7
+  printf '    }\n  }\n}\n'
+} >"$work/liberty_order/pclk_first.lib"
+{
+  printf 'library (order) {\n  cell (order) {\n    pin(scan_en) {\n      direction : input;\n'
+  arc clk hold_rising 530.7; arc clk setup_rising 341.5; arc pclk hold_rising 272.9; arc pclk setup_rising -144.6
+  printf '    }\n  }\n}\n'
+} >"$work/liberty_order/clk_first.lib"
+head -n 8 "$work/liberty_order/clk_first.lib" >"$work/liberty_order/unclosed.lib"
+cat >"$work/liberty_order/order.tcl" <<TCL
+source $root/flow/common/liberty_order.tcl
+foreach name {pclk_first clk_first unclosed} {
+  set channel [open $work/liberty_order/\$name.lib]
+  set text [read \$channel]
+  close \$channel
+  if {[catch {set ordered [canonical_liberty \$text]} message]} {
+    puts "order: \$name: \$message"
+    continue
+  }
+  set channel [open $work/liberty_order/\$name.ordered w]
+  puts -nonewline \$channel \$ordered
+  close \$channel
+}
+TCL
+openroad -exit -no_splash -no_init "$work/liberty_order/order.tcl" >"$work/liberty_order.log" 2>&1
+if ! cmp -s "$work/liberty_order/pclk_first.ordered" "$work/liberty_order/clk_first.ordered" \
+    || cmp -s "$work/liberty_order/pclk_first.lib" "$work/liberty_order/pclk_first.ordered"; then
+  echo "run.sh: liberty_order should give one view for both orders and reorder the first"
+  failures=$((failures + 1))
+elif ! grep -q "order: unclosed: liberty: the group at line 1 is not closed" "$work/liberty_order.log"; then
+  echo "run.sh: liberty_order should stop on an unclosed group: $(tail -n 1 "$work/liberty_order.log")"
+  failures=$((failures + 1))
+else
+  echo "run.sh: liberty_order gives one view for both orders and stops on an unclosed group"
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "run.sh: FAIL $failures checks did not fail as expected"
   exit 1
