@@ -403,3 +403,25 @@ names its record.
      - 0 (deck passed)
      - 26,685 cells, 55.2% utilization
      - cep_group_sdc_after_second
+   * - release-651d537
+     - cep_group
+     - 651d537
+     - clean ``make signoff RELEASE=1`` from an empty build folder: every committed view rebuilt, ``signoff run --release``: ``SIGNOFF PASS``; project checks all pass; hand-off manifest equal to a second hand-off of release 1.0's databases
+     - +9.0 (sign-off)
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0 (deck passed)
+     - 26,709 cells, 55.2% utilization
+     - clean_signoff_651d537
+   * - release-651d537
+     - yola_cep
+     - 651d537
+     - the same run: every figure equal to release 1.0's, ``SIGNOFF FAIL`` in ``rebuilt`` alone (the top's Liberty views listed ``scan_en``'s arcs to clk and pclk in the other order); project checks all pass but the density map; not a release
+     - +5.7 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 
+     - 0 (deck passed)
+     - 17,110 cells, 65.9% utilization
+     - clean_signoff_651d537

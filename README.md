@@ -16,8 +16,11 @@ with 42 SRAMs.
 empty build folder (run release-de9672b, run record "Release 1.0: clean make
 signoff of commit de9672b") ends `SIGNOFF PASS` at both levels under the
 release bars, with every committed view rebuilt, and every project check
-passes but the density map (review finding B2, pending after three
-attempts).
+passes but the density map (review finding B2, pending after five
+attempts). Release 1.1 has not been made: the clean run of commit 651d537
+(run release-651d537) gave release 1.0's figures but failed the top's
+rebuilt check on the order of two arcs in its Liberty views, which commit
+ffe71ba fixes.
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ names another run.
 | power at full load, TT | the reference of the next two rows | 33.68 mW (cells 20.61 mW, SRAMs 13.07 mW) | |
 | idle power | at most 15% of full load | 9.03% (1.86 of 20.61 mW of cells) | |
 | one packet every 8 cycles, two groups off | at most 45% of full load | 44.14% (9.10 of 20.61 mW of cells) | |
-| density map | densest tile beside the keep-out | fails: 1.64 W/mm2 at the front end's west pins | pending, three attempts |
+| density map | densest tile beside the keep-out | fails: 1.64 W/mm2 at the front end's west pins | pending, five attempts (run record "Fifth density attempt: classifier fenced at the corner with a channel, judged at global route") |
 | scan | every chain shifts | 39 chains, 13,916 flops, at most 430 a chain | |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.0% | |
 | mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 16 of 20 with the top's bench, top 30 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 with its own bench | own bench: commit e4a83b0 (run record "Mutants on the top-level bench") |
@@ -99,8 +102,9 @@ Closed:
 - Hand-off: `make handoff` writes each level's GDS, netlists, abstract,
   Liberty at SS, TT and FF (one corner a session), SPEF and both modes' SDC
   with a manifest; both levels' text views are committed in `views/` and pass
-  sign-off's rebuilt check, and `views/MANIFEST.txt` lists the release's
-  other files with their checksums.
+  sign-off's rebuilt check, and `views/MANIFEST.txt` lists the other files
+  with their checksums (from run release-651d537, whose layout is release
+  1.0's; release 1.0's own GDS and SPEF carried dates).
 - `make signoff` builds both levels from an empty folder and runs each
   level's sign-off and checks as soon as that level is built (2 h 39 min on
   15 cores for release 1.0); `RELEASE=1` makes its sign-off runs release runs.
@@ -118,13 +122,31 @@ Since release 1.0 (not yet in a release):
   changed nets and extracts the layout (`route_and_extract`), and the
   density map and its estimate share one tile module
   (`scripts/power_tiles.py`).
+- The top's Liberty views list each pin's timing groups in a fixed order
+  (`flow/common/liberty_order.tcl`, commit ffe71ba), since
+  `write_timing_model` swapped `scan_en`'s arcs to `clk` and `pclk` between
+  runs. The hand-off of a clean build from empty folders (run
+  release-651d537) equals a second hand-off of release 1.0's databases byte
+  for byte (run record "Clean make signoff of commit 651d537 with the
+  release bars").
 
 Open:
-- Release 1.1 has not been made: no clean `make signoff RELEASE=1` of the
-  changes above has run yet, so release 1.0 stays the current release.
+- Release 1.1 has not been made. The clean `make signoff RELEASE=1` of
+  commit 651d537 (run release-651d537) passed the partition's sign-off and
+  every project check but the density map, with release 1.0's figures, and
+  failed the top's sign-off in `rebuilt` alone, on the order of `scan_en`'s
+  arcs in the top's Liberty views. Commit ffe71ba fixes that; its own clean
+  run is the release run still to record, so release 1.0 stays the
+  current release.
 - Review finding B2 (`signoff/pending`): the densest tile at full load
   (1.64 W/mm2) is the front end's, at the west packet pins, not beside the
-  keep-out. Four attempts were made. The fourth (run record "Fourth density
+  keep-out. Five attempts were made. The fifth (run record "Fifth density
+  attempt: classifier fenced at the corner with a channel, judged at global
+  route") fenced the classifier at each partition's southeast corner, which
+  routed clean, and judged the map on both levels' own databases: the tile
+  beside the keep-out drew 0.50 W/mm2 against 1.41 W/mm2 at the delay line
+  and 1.20 W/mm2 at each partition's broadcast boundary (port registers and
+  clock root, in every copy). The fourth (run record "Fourth density
   attempt: classifier in the east tile column, front end padded") fenced the
   classifier along each partition's east edge, and that partition failed
   global route with 1,171 overflow. The first three: the matcher array in each partition's
@@ -136,9 +158,19 @@ Open:
   west packet pins and each partition's switching datapath is fed from its
   west edge, both fixed by the architecture.
 - The partition's repair and size stages still read the SDC before the
-  extraction, as the top's did before commit 6dc676e. Read after it (run
-  cep_group-sdc-after), the second repair round stopped in repair_timing
-  (GRT-0703), so release 1.0's stages stand.
+  extraction, as the top's did before commit 6dc676e. Read after it with
+  one repair round, a split pass and slew sizing (run cep_group-sdc-after-2,
+  run record "Partition repair with the SDC read on the extraction, one
+  round, a split pass and slew sizing"), the partition passed every
+  sign-off group but the hand-off comparison, which had no hand-off to
+  read, with setup +13.0 ps and hold +5.5 ps. It changes the partition's
+  views, so it waits for a release that rebuilds the top on them.
+- The split pass (`flow/common/eco_split.tcl`) has two faults that the
+  partition showed and the top's nets have not met: it cannot follow a
+  routed wire through a branch that starts inside another segment, and it
+  tries the loads moved to a new repeater before that repeater's net is
+  routed. Both stop the stage with an error; the fixes are in that run's
+  patch and come with it.
 - The integration guide lists what the chip must still supply or watch: real
   SRAM layouts, flat timing near the partitions' pins, and the top's
   abstract along its north edge.
