@@ -11,9 +11,10 @@ partition routes on M1 to M6. You place the top as a macro, connect its pins
 and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
-This guide describes release 1.0, commit de9672b. Its figures come from the
-clean ``make signoff RELEASE=1`` of that commit (run release-de9672b, run
-record "Release 1.0: clean make signoff of commit de9672b") unless a row
+This guide describes release 1.1, commit ffe71ba. Its figures come from the
+clean ``make signoff RELEASE=1`` of that commit (run release-ffe71ba, run
+record "Release 1.1: clean make signoff of commit ffe71ba"), which gave
+every figure of release 1.0 (run release-de9672b) again, unless a row
 names another run. In that run both levels end ``SIGNOFF PASS`` under the
 release bars. The one project check that fails, the density map, and the
 other open items are listed at the end under Open items and in
@@ -746,7 +747,7 @@ folder>``.
 Open items
 ----------
 
-Release 1.0 passes sign-off at both levels under the release bars, and every
+Release 1.1 passes sign-off at both levels under the release bars, and every
 project check but the density map passes. These items stand:
 
 .. list-table::
@@ -760,13 +761,14 @@ project check but the density map passes. These items stand:
      - The densest 20 um tile at full load, 1.64 W/mm2, is the front end's
        at the west packet pins, 20 tiles west and 6 north of the southeast
        corner, while the keep-out's sensor belongs beside the hottest logic.
-       Three floorplans were tried: the matcher array in each partition's
-       southeast corner, the delay line freed from the west column, and the
-       classifier fenced at the partition's corner with the east strip cut
-       to 45 um so that a partition tile borders the keep-out. The best tile
-       beside the keep-out reached 0.91 W/mm2 against 1.95 W/mm2 at the front
-       end (estimated at placement, run record "Third density attempt:
-       classifier at the corner, lane closed, judged at placement"). The
+       Five floorplans were tried. The last fenced the classifier at each
+       partition's southeast corner (routed clean) with the east strip cut
+       to 45 um so that a partition tile borders the keep-out, and was
+       judged on both levels' own databases at global route: the tile beside
+       the keep-out drew 0.50 W/mm2 against 1.41 W/mm2 at the delay line and
+       1.20 W/mm2 at each partition's broadcast boundary (run record "Fifth
+       density attempt: classifier fenced at the corner with a channel,
+       judged at global route"). The
        front end's logic sits at the west packet pins, and each partition's
        switching datapath is fed from its west edge, both fixed by the
        architecture. You may read the sensor as a die-temperature monitor

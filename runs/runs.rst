@@ -425,3 +425,25 @@ names its record.
      - 0 (deck passed)
      - 17,110 cells, 65.9% utilization
      - clean_signoff_651d537
+   * - release-ffe71ba
+     - cep_group
+     - ffe71ba (release 1.1)
+     - clean ``make signoff RELEASE=1`` from an empty build folder: synthesis to GDS and views, every committed view rebuilt, ``signoff run --release``: ``SIGNOFF PASS``; project checks all pass
+     - +9.0 (sign-off)
+     - 0
+     - +6.1 (FF)
+     - 
+     - 0 (deck passed)
+     - 26,709 cells, 55.2% utilization
+     - release_1_1
+   * - release-ffe71ba
+     - yola_cep
+     - ffe71ba (release 1.1)
+     - the same run: every committed view rebuilt, the Liberty views in the fixed arc order, ``signoff run --release``: ``SIGNOFF PASS``; project checks all pass but the density map
+     - +5.7 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 
+     - 0 (deck passed)
+     - 17,110 cells, 65.9% utilization
+     - release_1_1

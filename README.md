@@ -12,20 +12,18 @@ with 42 SRAMs.
 
 ![routed top level](doc/images/yola_cep_routed.png)
 
-**Release 1.0 is commit de9672b.** Its clean `make signoff RELEASE=1` from an
-empty build folder (run release-de9672b, run record "Release 1.0: clean make
-signoff of commit de9672b") ends `SIGNOFF PASS` at both levels under the
+**Release 1.1 is commit ffe71ba.** Its clean `make signoff RELEASE=1` from an
+empty build folder (run release-ffe71ba, run record "Release 1.1: clean make
+signoff of commit ffe71ba") ends `SIGNOFF PASS` at both levels under the
 release bars, with every committed view rebuilt, and every project check
 passes but the density map (review finding B2, pending after five
-attempts). Release 1.1 has not been made: the clean run of commit 651d537
-(run release-651d537) gave release 1.0's figures but failed the top's
-rebuilt check on the order of two arcs in its Liberty views, which commit
-ffe71ba fixes.
+attempts). Its figures equal release 1.0's (commit de9672b, run
+release-de9672b), which stays buildable from its commit.
 
 ## Targets and results
 
-Every figure comes from run release-de9672b (commit de9672b) unless its row
-names another run.
+Every figure comes from run release-ffe71ba (commit ffe71ba, release 1.1)
+unless its row names another run; release 1.0's run gave the same.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -103,13 +101,13 @@ Closed:
   Liberty at SS, TT and FF (one corner a session), SPEF and both modes' SDC
   with a manifest; both levels' text views are committed in `views/` and pass
   sign-off's rebuilt check, and `views/MANIFEST.txt` lists the other files
-  with their checksums (from run release-651d537, whose layout is release
-  1.0's; release 1.0's own GDS and SPEF carried dates).
+  with their checksums (from run release-ffe71ba; release 1.0's own GDS and
+  SPEF carried dates).
 - `make signoff` builds both levels from an empty folder and runs each
   level's sign-off and checks as soon as that level is built (2 h 39 min on
   15 cores for release 1.0); `RELEASE=1` makes its sign-off runs release runs.
 
-Since release 1.0 (not yet in a release):
+In release 1.1, since release 1.0:
 - The partition's own bench watches the state store's step clock gate and
   catches the last control mutant that survived it.
 - The finish stages write each GDS without dates, the view stages date each
@@ -131,13 +129,6 @@ Since release 1.0 (not yet in a release):
   release bars").
 
 Open:
-- Release 1.1 has not been made. The clean `make signoff RELEASE=1` of
-  commit 651d537 (run release-651d537) passed the partition's sign-off and
-  every project check but the density map, with release 1.0's figures, and
-  failed the top's sign-off in `rebuilt` alone, on the order of `scan_en`'s
-  arcs in the top's Liberty views. Commit ffe71ba fixes that; its own clean
-  run is the release run still to record, so release 1.0 stays the
-  current release.
 - Review finding B2 (`signoff/pending`): the densest tile at full load
   (1.64 W/mm2) is the front end's, at the west packet pins, not beside the
   keep-out. Five attempts were made. The fifth (run record "Fifth density
