@@ -240,10 +240,17 @@ module yola_cep_tb;
     return draw[31];
   endfunction
 
+  // count falls of rst_n, so that the samplers also see pulses between samples
+  int rst_n_falls = 0;
+
+  always @(negedge rst_n)
+    rst_n_falls++;
+
   // drive rpt_tready, then check the report channel before the edge
   logic [63:0] waiting_report = '0;
 
   initial begin
+    int falls_seen = 0;
     forever begin
       next_cycle();
       rpt_tready = next_ready();
@@ -251,6 +258,9 @@ module yola_cep_tb;
       if (checking && !rst_n)
         assert (pkt_tready !== 1'b1 && rpt_tvalid !== 1'b1)
           else note_error("pkt_tready or rpt_tvalid high while rst_n is low");
+      if (rst_n_falls != falls_seen)
+        report_waiting = 1'b0;
+      falls_seen = rst_n_falls;
       if (checking && rst_n) begin
         if (report_waiting)
           assert (rpt_tvalid === 1'b1 && rpt_tdata === waiting_report)
@@ -281,10 +291,12 @@ module yola_cep_tb;
     end
   end
 
-  // drop reports that a core reset has lost
+  // drop reports that a core reset has lost, keeping them for the monitors
+  logic [63:0] lost_reports [$];
+
   function automatic void forget_unsent_reports();
     while (expected_reports.size() > received_reports)
-      void'(expected_reports.pop_back());
+      lost_reports.push_back(expected_reports.pop_back());
   endfunction
 
   // -------------------------------------------------------------------------
@@ -377,13 +389,15 @@ module yola_cep_tb;
 
   initial begin
     logic expected_ready;
+    int   falls_seen = 0;
     forever begin
       next_cycle();
       before_edge();
-      if (!checking || rst_n !== 1'b1) begin
+      if (!checking || rst_n !== 1'b1 || rst_n_falls != falls_seen) begin
         ingress_open = 1'b0;
         monitor_in_frame = 1'b0;
         hold_end_cycle = 0;
+        falls_seen = rst_n_falls;
       end else if (!ingress_open) begin
         ingress_open = pkt_tready === 1'b1;
       end else begin
@@ -1360,6 +1374,11 @@ module yola_cep_tb;
     end
     wait_quiet(expected_reports.size());
     check_counters(0, 0);
+
+    // The sign-off takes twelve runs at most, so this run also carries the
+    // short pulses of the reset_pulse run, with the cycles they need.
+    watchdog_limit = cycle + 100000;
+    check_reset_pulses();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1532,6 +1551,238 @@ module yola_cep_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Directed run: short core reset pulses
+  // -------------------------------------------------------------------------
+
+  localparam int PULSE_COUNT = 16;
+
+  logic   pulse_checks = 1'b0;
+  logic   ingress_blocked = 1'b0;
+  logic   reports_blocked = 1'b0;
+  logic   handshake_due = 1'b0;
+  longint release_cycle = 0;
+  int     pulse_source = 0;
+
+  // From a fall of rst_n, pkt_tready stays low until the invalidation ends,
+  // and rpt_tvalid until a packet accepted after the invalidation reports.
+  always @(negedge rst_n) begin
+    if (pulse_checks) begin
+      ingress_blocked = 1'b1;
+      reports_blocked = 1'b1;
+      #0.001;
+      if (pkt_tready !== 1'b0 || rpt_tvalid !== 1'b0)
+        stop_run($sformatf("pkt_tready is %b and rpt_tvalid is %b 1 ps after rst_n fell", pkt_tready,
+                           rpt_tvalid));
+    end
+  end
+
+  always @(posedge rst_n)
+    release_cycle = cycle;
+
+  always @(posedge pkt_tready) begin
+    if (pulse_checks && ingress_blocked) begin
+      if (rst_n !== 1'b1 || cycle - release_cycle < INVALIDATION_CYCLES)
+        stop_run($sformatf("pkt_tready rose %0d cycles after rst_n rose, before the invalidation ended",
+                           cycle - release_cycle));
+      ingress_blocked = 1'b0;
+    end
+  end
+
+  always @(posedge rpt_tvalid) begin
+    if (pulse_checks && reports_blocked)
+      stop_run($sformatf("rpt_tvalid rose with %s after a fall of rst_n, before any later packet could report",
+                         describe_report(rpt_tdata)));
+  end
+
+  // A drop of rpt_tvalid needs a fall of rst_n or a clk edge that ends a
+  // handshake, which is sampled a tenth of a period before the edge.
+  always @(negedge rpt_tvalid) begin
+    if (pulse_checks && rst_n === 1'b1 && !(handshake_due && clk === 1'b1))
+      stop_run("rpt_tvalid fell without a handshake");
+  end
+
+  // sample the handshakes before each edge
+  initial begin
+    forever begin
+      next_cycle();
+      before_edge();
+      handshake_due = rpt_tvalid === 1'b1 && rpt_tready === 1'b1;
+      if (pulse_checks && handshake_due)
+        foreach (lost_reports[n])
+          if (rpt_tdata === lost_reports[n])
+            stop_run($sformatf("report %s of a packet from before the reset left after it",
+                               describe_report(rpt_tdata)));
+      if (pulse_checks && !ingress_blocked && pkt_tvalid === 1'b1 && pkt_tready === 1'b1)
+        reports_blocked = 1'b0;
+    end
+  end
+
+  // Every payload byte is class 0, which matcher 0 takes alone, and
+  // automaton 0 goes from state 0 to state 0 and accepts there.
+  task automatic load_payload_rules(input int group);
+    rule_write(group, 0, 32'h0000_FF00);
+    for (int r = 1; r < 8; r++)
+      rule_write(group, r, 32'h0);
+    rule_write(group, 8, 32'h0000_0001);
+    for (int m = 0; m < matchers; m++)
+      rule_write(group, 8 + 4 * m + 3, m == 0 ? 32'h1 : 32'h0);
+    rule_write(group, 40, 32'h0000_0101);
+    for (int a = 1; a < 4; a++)
+      rule_write(group, 40 + a, 32'h0);
+    rule_write(group, 44, 32'h0000_0001);
+    rule_write(group, 45, 32'h0);
+  endtask
+
+  // predict the report of the frame built last under these rules in group 0
+  function automatic void expect_payload_frame();
+    logic [103:0] key;
+    logic [10:0]  flow;
+    logic         fresh;
+    key = {frame_source, frame_destination, frame_source_port, frame_destination_port, 8'd17};
+    lookup_flow(key, flow, fresh);
+    if (group_enable_value[0] && payload_end >= payload_start) begin
+      expected_reports.push_back({5'(model_packets), flow, 16'h0001, frame_source});
+      model_reports++;
+    end
+    model_packets++;
+  endfunction
+
+  // Send a 60-byte frame with one payload byte. Each source is new, so no
+  // report after a reset can equal one that the reset lost.
+  task automatic send_pulse_frame();
+    build_frame(32'h0A0C_0000 + 32'(pulse_source), 1);
+    pulse_source++;
+    while (frame_bytes.size() < 60)
+      frame_bytes.push_back(8'h00);
+    expect_payload_frame();
+    send_frame();
+  endtask
+
+  task automatic pulse_core_reset(input real width_ns, output longint released_at);
+    rst_n = 1'b0;
+    forget_unsent_reports();
+    reset_core_model();
+    #(width_ns);
+    rst_n = 1'b1;
+    released_at = cycle;
+  endtask
+
+  // check a refused transfer during the invalidation, then enable group 0 again
+  task automatic recover_from_pulse(input longint released_at);
+    #50.0;
+    apb_expect_refused(1'b0, ADDRESS_ID, 32'h0, "while invalidating");
+    wait_core_ready(released_at);
+    repeat (100) next_cycle();
+    set_group_enable(4'b0001);
+    wait_quiet(expected_reports.size());
+  endtask
+
+  // send one frame after the reset and check that its report alone comes
+  task automatic check_after_pulse(input string label);
+    int sent_before = received_reports;
+    ready_mode = 1;
+    measure_latency = 1'b1;
+    send_pulse_frame();
+    wait_quiet(expected_reports.size());
+    measure_latency = 1'b0;
+    if (received_reports != sent_before + 1)
+      stop_run($sformatf("%s: %0d reports after the reset, expected 1", label, received_reports - sent_before));
+    check_counters(0, 0);
+  endtask
+
+  task automatic check_reset_pulses();
+    longint      released_at;
+    longint      pulse_cycle;
+    logic [31:0] draw;
+    real         phase_ns;
+    real         width_ns;
+    real         fall_ns;
+    int          edges_inside;
+    int          pulses_across = 0;
+    int          lost_before;
+    string       ready_kind;
+
+    load_payload_rules(0);
+    set_group_enable(4'b0001);
+    wait_quiet(expected_reports.size());
+    pulse_checks = 1'b1;
+
+    // pulse in the second cycle before a report is due, with rpt_tready high
+    $display("[%s] case A: 300 ps pulse while a report is in flight", test_name);
+    ready_mode = 1;
+    send_pulse_frame();
+    pulse_cycle = last_accept_cycle + 14;
+    while (cycle < pulse_cycle)
+      next_cycle();
+    if (rpt_tvalid !== 1'b0)
+      stop_run("the report left before its due cycle");
+    lost_before = lost_reports.size();
+    pulse_core_reset(0.3, released_at);
+    if (lost_reports.size() != lost_before + 1)
+      stop_run($sformatf("%0d reports lost by the pulse, expected 1", lost_reports.size() - lost_before));
+    recover_from_pulse(released_at);
+    check_after_pulse("case A");
+
+    // pulse with four reports waiting on rpt_tready
+    $display("[%s] case B: 300 ps pulse with reports waiting in the output stage", test_name);
+    ready_mode = 0;
+    repeat (4)
+      send_pulse_frame();
+    repeat (40) next_cycle();
+    cfg_expect(ADDRESS_STATUS, 32'h0000_03FF, 32'd2, "STATUS with two reports in the output stage");
+    if (rpt_tvalid !== 1'b1)
+      stop_run("no report waiting before the pulse");
+    next_cycle();
+    pulse_core_reset(0.3, released_at);
+    ready_mode = 1;
+    recover_from_pulse(released_at);
+    check_after_pulse("case B");
+
+    // pulses of random width and phase
+    $display("[%s] case C: %0d pulses of random width and phase", test_name, PULSE_COUNT);
+    for (int n = 0; n < PULSE_COUNT; n++) begin
+      ready_mode = n % 2 == 0 ? 0 : 2;
+      ready_kind = n % 2 == 0 ? "low" : "random";
+      repeat (2 + next_value() % 4)
+        send_pulse_frame();
+      repeat (next_value() % 24)
+        next_cycle();
+
+      // draw the phase after the sample point and the width, both in picoseconds
+      draw = next_value();
+      phase_ns = real'(draw % 1000) / 1000.0 * period_ns;
+      draw = next_value();
+      width_ns = draw[31] ? real'(50 + draw % 900) / 1000.0 : real'(50 + draw % 3000) / 1000.0;
+      fall_ns = period_ns / 10.0 + phase_ns;
+      if (fall_ns >= period_ns)
+        fall_ns -= period_ns;
+      edges_inside = int'($floor((fall_ns + width_ns) / period_ns));
+      if (edges_inside > 0)
+        pulses_across++;
+      $display("[%s] pulse %0d: %0d ps from %0d ps after a clk edge, %0d clk edges inside, rpt_tready %s",
+               test_name, n, int'(width_ns * 1000.0 + 0.5), int'(fall_ns * 1000.0 + 0.5), edges_inside, ready_kind);
+
+      #(phase_ns);
+      pulse_core_reset(width_ns, released_at);
+      ready_mode = 1;
+      recover_from_pulse(released_at);
+      check_after_pulse($sformatf("pulse %0d", n));
+    end
+    if (pulses_across == 0 || pulses_across == PULSE_COUNT)
+      stop_run($sformatf("%0d of %0d pulses held a clk edge, so one kind was not tried", pulses_across,
+                         PULSE_COUNT));
+    $display("[%s] %0d of %0d pulses held a clk edge, %0d reports lost in all", test_name, pulses_across,
+             PULSE_COUNT, lost_reports.size());
+    pulse_checks = 1'b0;
+  endtask
+
+  task automatic run_reset_pulse();
+    start_run();
+    read_id();
+    check_reset_pulses();
+  endtask
+
+  // -------------------------------------------------------------------------
   // Run selection
   // -------------------------------------------------------------------------
 
@@ -1563,6 +1814,8 @@ module yola_cep_tb;
         run_resets();
       "groups":
         run_groups();
+      "reset_pulse":
+        run_reset_pulse();
       default:
         stop_run($sformatf("unknown run '%s'", test_name));
     endcase

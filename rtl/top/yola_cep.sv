@@ -241,7 +241,7 @@ module yola_cep (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .port_enable    (core_sync_rst_n),
+    .port_enable    (port_enable),
     .report_valid   (report_valid),
     .report_data    (report_data),
     .rpt_tdata      (rpt_tdata),
