@@ -50,8 +50,8 @@ CHECK_TOP_SPEF ?= $(BUILD)/yola_cep/reports/final_func.spef
 CHECK_GROUP_DB = $(CHECK_GROUP_DIR)/final.odb
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/final.odb
 
-GROUP_CHECKS = scan reset_x cells clock_tree
-TOP_CHECKS = scan reset_x cells sram_enables power power_density flat_timing clock_tree
+GROUP_CHECKS = scan reset_x cells clock_tree shift_clocks
+TOP_CHECKS = scan reset_x cells sram_enables power power_density flat_timing clock_tree shift_clocks
 
 .PHONY: checks checks-group checks-group-placed checks-top script-tests $(addprefix checks-group-,$(GROUP_CHECKS)) \
 	$(addprefix checks-top-,$(TOP_CHECKS))
@@ -67,6 +67,7 @@ checks-group-placed: $(CHECK_GROUP_PLACED)
 	$(PYTHON) scripts/check_scan.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
 	$(PYTHON) scripts/check_reset_x.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
 	$(PYTHON) scripts/check_cells.py --top cep_group --netlist $(CHECK_GROUP_PLACED) --work $(CHECKS)
+	$(PYTHON) scripts/check_shift_clocks.py --top cep_group --db $(CHECK_GROUP_PLACED) --work $(CHECKS)
 
 # The partition's final database
 checks-group: $(addprefix checks-group-,$(GROUP_CHECKS))
@@ -84,6 +85,9 @@ checks-group-clock_tree:
 	$(PYTHON) scripts/check_clock_tree.py --top cep_group --db $(CHECK_GROUP_DB) \
 		--spef slow=$(CHECK_GROUP_DIR)/cep_group_slow.spef --spef fast=$(CHECK_GROUP_DIR)/cep_group_fast.spef \
 		--work $(CHECKS)
+
+checks-group-shift_clocks:
+	$(PYTHON) scripts/check_shift_clocks.py --top cep_group --db $(CHECK_GROUP_DB) --work $(CHECKS)
 
 # The top's final database, with the partition's inside each of its four instances
 checks-top: $(addprefix checks-top-,$(TOP_CHECKS))
@@ -123,6 +127,10 @@ checks-top-clock_tree:
 		--spef slow=$(CHECK_TOP_SPEF) --spef fast=$(CHECK_TOP_SPEF) \
 		--view slow=$(CHECK_GROUP_DIR)/cep_group_slow.lib --view fast=$(CHECK_GROUP_DIR)/cep_group_fast.lib \
 		--work $(CHECKS)
+
+checks-top-shift_clocks:
+	$(PYTHON) scripts/check_shift_clocks.py --top yola_cep --db $(CHECK_TOP_DB) \
+		--view $(CHECK_GROUP_DIR)/cep_group_slow.lib --work $(CHECKS)
 
 # Show that each of those checks fails on a bad input
 script-tests:

@@ -30,9 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode selects every scan input and holds every clock gate open.
+# Shift mode selects every scan input and holds every clock gate open. The constant goes on the scan muxes
+# and not on the port, so that the clock still passes the gates.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  source [file join [file dirname [info script]] .. constraints scan_enable.tcl]
+  hold_scan_enable_in_shift cep_group.sdc
 }
 # The flow leaves scan_en free, but it changes only between shifts at 100 MHz, so its paths get ten core cycles.
 if {$mode eq "flow"} {

@@ -313,11 +313,9 @@ slack through each group of the four partitions' pins:
      - +3.0 ps
 
 The top's port budgets count from the top's own registers in that check, as
-in the top's own timing. In ``shift`` mode the check holds ``scan_en`` at 1
-at the flops and leaves the clock gates' test enables free, because the
-timer passes no clock edge through a gate whose test enable is a constant.
-The flow's own ``shift`` reports of both levels hold it the same way, so they
-time every register behind a clock gate too.
+in the top's own timing. In ``shift`` mode it reads the constraints as
+sign-off does, and they time every register behind a clock gate (section
+Scan).
 
 Pin map
 -------
@@ -506,6 +504,15 @@ enable.
 In mode ``shift``, ``scan_en`` is 1, both clocks run at 10 ns and every clock
 gate is held open through its test enable. In mode ``func``, ``scan_en`` is
 0. Your test controller gets 30% of the period at the scan pins each way.
+
+The ``shift`` constraints hold ``scan_en`` at 1 with ``set_case_analysis``
+on the scan enable pin of every scan flop, and at the top also on each
+partition's ``scan_en`` pin, and not on the port. The path from the port to
+each clock gate's test enable is timed like any input. OpenSTA passes no
+clock edge through a clock gate whose test enable is a constant, so a
+constant on the port would leave every register behind a gate unclocked. The
+handed-off ``NAME_shift.sdc`` lists those pins, so if you time the block in
+mode ``shift`` with it, keep ``scan_en`` itself free.
 The timing views give ``scan_en`` its single-cycle setup at 1 GHz, so at the
 chip you hold it constant in ``func`` and time it at the shift period, as
 the handed-off constraints do.

@@ -34,15 +34,15 @@ stage_file = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2) RUN_LOG_
 stage = $(call stage_file,$(1),$(1)/$(2).tcl,$(2))
 
 GROUP_RESULTS = $(BUILD)/cep_group/orfs/results/asap7/cep_group/base
-# The procedures that write and order views serve only the view stages, the repair rounds, sizing and splitting only the
-# repair and sizing stages, and the shift-mode settings only the reports, which name them.
+# The procedures that write and order views serve only the view stages, and the repair rounds, sizing and splitting
+# only the repair and sizing stages, which name them.
 STAGE_COMMON = $(filter-out $(addprefix $(PROJECT_ROOT)/flow/common/,pin_loads.tcl spef.tcl liberty_order.tcl eco_rounds.tcl \
-	eco_size.tcl eco_split.tcl shift_mode.tcl), \
+	eco_size.tcl eco_split.tcl), \
 	$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
 ECO_COMMON = $(call src,$(PROJECT_ROOT)/flow/common/eco_rounds.tcl)
 SIZE_COMMON = $(ECO_COMMON) $(call src,$(PROJECT_ROOT)/flow/common/eco_size.tcl)
 GROUP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/cep_group/config.mk \
-	$(PROJECT_ROOT)/constraints/cep_group.sdc)
+	$(PROJECT_ROOT)/constraints/cep_group.sdc $(PROJECT_ROOT)/constraints/scan_enable.tcl)
 
 .PHONY: cep_group-synth cep_group-floorplan cep_group-pdn cep_group-place cep_group-timing cep_group-image \
 	cep_group-check cep_group-clean
@@ -169,7 +169,7 @@ cep_group-signoff: $(GROUP_FINAL)/final.gds $(GROUP_VIEW_FILES)
 # Top level
 TOP_RESULTS = $(BUILD)/yola_cep/orfs/results/asap7/yola_cep/base
 TOP_COMMON = $(call src,$(STAGE_COMMON) $(PROJECT_ROOT)/flow/yola_cep/config.mk \
-	$(PROJECT_ROOT)/constraints/yola_cep.sdc)
+	$(PROJECT_ROOT)/constraints/yola_cep.sdc $(PROJECT_ROOT)/constraints/scan_enable.tcl)
 GROUP_VIEWS = $(BUILD)/yola_cep/group
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -234,7 +234,8 @@ else
 $(GROUP_VIEWS)/cep_group.lef $(GROUP_VIEWS)/cep_group_slow.lib $(GROUP_VIEWS)/cep_group_fast.lib &: \
 		$(GROUP_VIEWS)/cep_group_ports.v $(GROUP_STALE) \
 		$(call src,$(PROJECT_ROOT)/flow/yola_cep/group_stand_in.tcl \
-		$(PROJECT_ROOT)/flow/yola_cep/group_model.tcl $(PROJECT_ROOT)/constraints/cep_group.sdc)
+		$(PROJECT_ROOT)/flow/yola_cep/group_model.tcl $(PROJECT_ROOT)/constraints/cep_group.sdc \
+		$(PROJECT_ROOT)/constraints/scan_enable.tcl)
 ifneq ($(GROUP_PLACED),)
 	$(call group_view,group_model,_slow) VIEW_CORNER=slow
 	$(call group_view,group_model,_fast) VIEW_CORNER=fast

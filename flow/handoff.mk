@@ -83,7 +83,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/cep_group_$(corner).lib): $
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_GROUP)/cep_group_$(mode).sdc): $(HANDOFF_GROUP)/cep_group_%.sdc: \
 		$(HANDOFF_GROUP_DIR)/final.odb $(HANDOFF_GROUP_DIR)/cep_group_slow.lib $(HANDOFF_GROUP_DIR)/cep_group_fast.lib \
-		$(call src,$(PROJECT_ROOT)/constraints/cep_group.sdc) $(call handoff_script,handoff_sdc.tcl)
+		$(call src,$(PROJECT_ROOT)/constraints/cep_group.sdc $(PROJECT_ROOT)/constraints/scan_enable.tcl) $(call handoff_script,handoff_sdc.tcl)
 	$(call handoff_session,cep_group,scripts/handoff_sdc.tcl,sdc_$*) HANDOFF_SOURCE=$(HANDOFF_GROUP_DIR) \
 		HANDOFF_SPEF_DIR=$(HANDOFF_GROUP_DIR) SIGNOFF_MODE=$*
 
@@ -97,7 +97,7 @@ TOP_VIEW_INPUTS = $(HANDOFF_TOP_DIR)/final.odb \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_GROUP_DIR)/cep_group_$(corner).lib) \
 	$(call src,$(PROJECT_ROOT)/flow/yola_cep/views.tcl $(PROJECT_ROOT)/flow/common/pin_loads.tcl \
 	$(PROJECT_ROOT)/flow/common/spef.tcl $(PROJECT_ROOT)/flow/common/liberty_order.tcl \
-	$(PROJECT_ROOT)/constraints/yola_cep.sdc)
+	$(PROJECT_ROOT)/constraints/yola_cep.sdc $(PROJECT_ROOT)/constraints/scan_enable.tcl)
 top_views = $(call handoff_session,yola_cep,flow/yola_cep/views.tcl,views_$(1)) FINAL_DIR=$(HANDOFF_TOP_DIR) \
 	VIEW_CORNER=$(1)
 
@@ -113,7 +113,7 @@ $(HANDOFF_TOP)/yola_cep_typ.lib $(HANDOFF_TOP)/yola_cep_typ.spef &: $(TOP_VIEW_I
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/yola_cep_$(mode).sdc): $(HANDOFF_TOP)/yola_cep_%.sdc: \
 		$(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP)/yola_cep_slow.spef $(HANDOFF_TOP)/yola_cep_fast.spef \
 		$(HANDOFF_GROUP_DIR)/cep_group_slow.lib $(HANDOFF_GROUP_DIR)/cep_group_fast.lib \
-		$(call src,$(PROJECT_ROOT)/constraints/yola_cep.sdc) $(call handoff_script,handoff_sdc.tcl)
+		$(call src,$(PROJECT_ROOT)/constraints/yola_cep.sdc $(PROJECT_ROOT)/constraints/scan_enable.tcl) $(call handoff_script,handoff_sdc.tcl)
 	$(call handoff_session,yola_cep,scripts/handoff_sdc.tcl,sdc_$*) HANDOFF_SOURCE=$(HANDOFF_TOP_DIR) \
 		HANDOFF_SPEF_DIR=$(HANDOFF_TOP) SIGNOFF_MODE=$*
 

@@ -96,9 +96,6 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Read the procedure that holds scan_en at its loads in shift mode
-source [file join [file dirname [info script]] .. flow common shift_mode.tcl]
-
 # Apply the mode's constraints, with propagated clocks once a tree exists
 # Each at_mean_arrival of the SDC takes the top's own registers, as above. An SDC without such a call would count
 # its budgets from another reference than the top's own timing, and stops the session.
@@ -109,9 +106,8 @@ if {$::env(FLAT_TREE)} {
 set channel [open $::env(FLAT_SDC)]
 set sdc [read $channel]
 close $channel
-if {$::env(FLAT_MODE) eq "shift"
-    && [regsub -all {set_case_analysis 1 \[get_ports scan_en\]} $sdc {hold_scan_enable_in_shift flat} sdc] != 1} {
-  error "flat: $::env(FLAT_SDC) does not hold scan_en at 1 once in shift mode"
+if {$::env(FLAT_MODE) eq "shift" && [regexp -all {\n\s*hold_scan_enable_in_shift } $sdc] != 1} {
+  error "flat: $::env(FLAT_SDC) does not hold scan_en at its loads once in shift mode"
 }
 set calls [regsub -all {\[at_mean_arrival } $sdc {[flat_top_arrival } sdc]
 if {$calls < 1} {

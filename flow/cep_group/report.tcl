@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/cep_group/clocks.tcl
-source $::env(FLOW_DIR)/common/shift_mode.tcl
 
 read_db $::env(FINAL_DIR)/final.odb
 foreach corner {slow fast} {
@@ -15,11 +14,6 @@ set mode $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# Move shift mode's constant on scan_en from the port to its loads
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  hold_scan_enable_in_shift report
-}
 check_constraints
 report_port_registers final_$mode
 report_stage_timing final_$mode

@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/yola_cep/clocks.tcl
-source $::env(FLOW_DIR)/common/shift_mode.tcl
 
 read_db $::env(FINAL_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,11 +24,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-# Move shift mode's constant on scan_en from the port to its loads
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  hold_scan_enable_in_shift report
-}
 check_constraints
 set partitions {}
 foreach inst [$block getInsts] {

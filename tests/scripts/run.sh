@@ -61,6 +61,14 @@ expect_fail power_density "2 instances with power have no box" \
   python3 "$scripts/check_power_density.py" --top-db "${top_db:-missing top database}" \
     --group-db "${group_db:-missing}" --power "$work/replay/power" --work "$work"
 
+# Hold scan_en at the port in shift mode, which stops the clock at every gate
+sed -e '/source \[file join \[file dirname \[info script\]\] .. constraints scan_enable.tcl\]/d' \
+  -e 's/^  hold_scan_enable_in_shift cep_group.sdc$/  set_case_analysis 1 [get_ports scan_en]/' \
+  "$root/constraints/cep_group.sdc" >"$work/shift_port.sdc"
+expect_fail shift_clocks "endpoints unconstrained in shift mode" \
+  python3 "$scripts/check_shift_clocks.py" --top cep_group --db "${group_db:-missing partition database}" \
+    --sdc "$work/shift_port.sdc" --work "$work"
+
 # Date the instance power before the databases, as a report left from an earlier layout would be
 rm -rf "$work/stale_power"
 cp -r "$work/replay/power" "$work/stale_power"

@@ -1,10 +1,9 @@
-# Shift-mode scan enable, for the flow's reports and the flat timing check
+# Shift-mode scan enable
 
 # Hold scan_en at 1 at its loads, except at the clock gates
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the SDC's constant on the
-# port would leave every gated register of shift mode untimed. The constant is put on every other load instead,
-# through buffers and inverters, and the paths into the gates' test enables are false paths: shift mode holds
-# scan_en at 1, so those pins never change.
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so a constant on the port would
+# leave every register behind a gate untimed in shift mode. The constant is put on every other load instead,
+# through buffers and inverters, and the paths into the gates' test enables are timed like any input path.
 proc hold_scan_enable_in_shift {caller} {
   set gates {}
   set held 0
@@ -33,9 +32,10 @@ proc hold_scan_enable_in_shift {caller} {
     }
     $iterator finish
   }
-  if {![llength $gates] || !$held} {
-    error "$caller: scan_en reaches [llength $gates] clock gates and $held other pins"
+
+  # A netlist before scan insertion has no scan muxes, so only the gates are found there.
+  if {![llength $gates]} {
+    error "$caller: scan_en reaches no clock gate and $held other pins"
   }
-  set_false_path -to $gates
   puts "$caller: scan_en held at $held pins, [llength $gates] clock gates' test enables left free"
 }
