@@ -125,8 +125,9 @@ fixed pipeline.
        ``flow[2:0]`` and row ``flow[10:3]``.
      - 8 macros
    * - registers
-     - Rule registers, written over the configuration bus.
-     - 192 + 369 x ``NUM_MATCHERS`` flops
+     - Rule registers, written over the configuration bus, and the copies
+       that the classifier and the matchers read.
+     - 355 + 482 x ``NUM_MATCHERS`` flops
 
 ``NUM_MATCHERS`` is 5, set from the first synthesis (see Size). It moves the
 partition's size more than any other choice and does not affect throughput,
@@ -174,6 +175,15 @@ x 256 = 2,048 cycles. The clear waits until each packet already in the
 partition has written its state, so it cannot meet a packet's access. The
 outcomes of enable, disable and rule writes during traffic are given in the
 Yola-CEP interface, section Rule group.
+
+The classifier and the matchers read their rules at every beat, so they read
+copies of ``CLASS``, ``MASK0`` to ``MASK2`` and ``MATCH`` rather than the
+registers themselves. A rule write marks the copies stale, and each stage
+reloads its copies at the end of a cycle after which no packet is open in it,
+so a write in mid-packet reaches the next packet. The automata read ``SUCC``
+in the select cycle and ``START`` and ``ACCEPT`` together in the advance
+cycle. Every rule register is read at one time for each packet, and a packet
+sees the old or the new value of each.
 
 Each packet's result (``grp_match`` with ``grp_valid``) leaves through an
 output register a fixed number of cycles after its ``bc_last``. The top pairs
@@ -225,8 +235,9 @@ cycle.
 The synchronous reset is ORed into each clock-gate enable, so it reaches flops
 behind closed gates. The rule registers are the exception. Their gates open
 for register writes alone, so a reset cannot load them with whatever the
-configuration bus holds. ``pkt_tready`` and ``apb_pready`` are ANDed with both
-the synchronizer output and the delayed reset of their domain. They fall as
+configuration bus holds. ``pkt_tready``, ``rpt_tvalid`` and ``apb_pready``
+are ANDed with both the synchronizer output and the delayed reset of their
+domain. They fall as
 soon as the reset asserts and rise only after the logic behind the port has
 left reset. What each reset does alone is given in the Yola-CEP interface,
 section Resets.

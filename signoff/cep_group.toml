@@ -37,7 +37,7 @@ reason = "scan flops are swapped and chains stitched after placement"
 [[extra_bench]]
 top = "cep_group_tb"
 files = ["tb/cep_group_tb.sv"]
-plusargs = ["+test=registers", "+test=matching", "+test=state", "+test=timing", "+test=resets"]
+plusargs = ["+test=registers", "+test=matching", "+test=state", "+test=timing", "+test=resets", "+test=rule_writes"]
 
 [power]
 workload = "test=workload"

@@ -7,34 +7,70 @@ package cep_gate_watch;
   int gates = 0;
   int step_gates = 0;
   int step_loads = 0;
+  int root_gates = 0;
+  int root_pulses = 0;
+  int class_copy_gates = 0;
+  int class_copy_pulses = 0;
+  int match_copy_gates = 0;
+  int match_copy_pulses = 0;
 endpackage
 
-// One watch is bound to each of the kit's clock gate cells, and the one whose
-// instance path holds u_step_gate counts the loads of the state store's step
-// registers. Only cells keep their names in the flat design that the mutants
-// check simulates, so the gate cannot be reached by a hierarchical path.
+// One watch is bound to each of the kit's clock gate cells. The ones whose
+// instance paths hold u_step_gate, u_root_gate, u_class_copy_gate and
+// u_match_copy_gate count their edges. Only cells keep their names in the flat
+// design that the mutants check simulates, so the gates cannot be reached by a
+// hierarchical path.
 module cep_gate_watch_cell (
   input logic GCLK
 );
 
   bit step_gate = 1'b0;
+  bit root_gate = 1'b0;
+  bit class_copy_gate = 1'b0;
+  bit match_copy_gate = 1'b0;
+
+  function automatic bit path_holds(input string path, input string name);
+    for (int i = 0; i + name.len() <= path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   initial begin
     string path = $sformatf("%m");
-    for (int i = 0; i + 11 <= path.len(); i++) begin
-      if (path.substr(i, i + 10) == "u_step_gate") begin
-        step_gate = 1'b1;
-      end
-    end
+    step_gate = path_holds(path, "u_step_gate");
+    root_gate = path_holds(path, "u_root_gate");
+    class_copy_gate = path_holds(path, "u_class_copy_gate");
+    match_copy_gate = path_holds(path, "u_match_copy_gate");
     cep_gate_watch::gates++;
     if (step_gate) begin
       cep_gate_watch::step_gates++;
+    end
+    if (root_gate) begin
+      cep_gate_watch::root_gates++;
+    end
+    if (class_copy_gate) begin
+      cep_gate_watch::class_copy_gates++;
+    end
+    if (match_copy_gate) begin
+      cep_gate_watch::match_copy_gates++;
     end
   end
 
   always @(posedge GCLK) begin
     if (step_gate) begin
       cep_gate_watch::step_loads++;
+    end
+    if (root_gate) begin
+      cep_gate_watch::root_pulses++;
+    end
+    if (class_copy_gate) begin
+      cep_gate_watch::class_copy_pulses++;
+    end
+    if (match_copy_gate) begin
+      cep_gate_watch::match_copy_pulses++;
     end
   end
 
@@ -116,6 +152,15 @@ module cep_group_tb;
   localparam int RESET_RUN  = 4;
   localparam int CLEAR_RUN  = 2064;
 
+  // The rule copies hold the classifier and matcher words, which lie below
+  // offset 0C0 with eight matchers. A write to them holds the clock for one
+  // more edge to reload the copies, or until the open packet has ended. The
+  // class copy loads two edges after a packet's last beat and the match copy
+  // one edge later. One cycle of margin is added to both.
+  localparam logic [8:0] RULE_OFFSET_END = 9'h0C0;
+  localparam int RELOAD_RUN = 2;
+  localparam int LAST_RELOAD = 4;
+
   // bench limits
   localparam int MAX_CYCLES    = 1 << 17;
   localparam int FIRST_CYCLE   = 8;
@@ -156,17 +201,23 @@ module cep_group_tb;
   logic [8:0]   read_offset [MAX_CYCLES];
   bit           result_due [MAX_CYCLES];
   logic [3:0]   result_match [MAX_CYCLES];
+  logic [3:0]   result_other [MAX_CYCLES];
   int           result_packet [MAX_CYCLES];
   bit           running [MAX_CYCLES];
   bit           step_allowed [MAX_CYCLES];
   bit           step_due [MAX_CYCLES];
+  bit           root_allowed [MAX_CYCLES];
+  bit           copy_allowed [MAX_CYCLES];
   string        points [int];
 
   // activity that lets the partition's clock run
   int access_cycles [$];
+  int rule_write_cycles [$];
   int wake_cycles [$];
   int taken_first [$];
   int taken_last [$];
+  int packet_first [$];
+  int packet_last [$];
   int reset_cycles [$];
   int reset_lengths [$];
 
@@ -178,6 +229,9 @@ module cep_group_tb;
   int held_cycles = 0;
   int held_nonzero = 0;
   int step_loads_checked = 0;
+  int root_stopped_cycles = 0;
+  int copy_loads_checked = 0;
+  int root_allowed_last = 0;
   int last_cycle = FIRST_CYCLE;
 
   // core clock from the period that the run is given
@@ -273,6 +327,9 @@ module cep_group_tb;
     access_addr[at] = offset[8:2];
     access_wdata[at] = data;
     access_cycles.push_back(at);
+    if (write && offset < RULE_OFFSET_END) begin
+      rule_write_cycles.push_back(at);
+    end
     if (!write) begin
       read_due[at + READ_LATENCY] = 1'b1;
       read_value[at + READ_LATENCY] = data;
@@ -345,6 +402,8 @@ module cep_group_tb;
     int          lead;
     string       outcome;
     logic [31:0] match;
+    logic [31:0] other;
+    int          slash;
     bit          taken;
     string       line;
     int          gap;
@@ -361,9 +420,23 @@ module cep_group_tb;
     if (beats < MIN_BEATS) begin
       vector_error("a packet is padded to four beats");
     end
+    // A result written as old/new, for a packet that meets a rule write,
+    // may be either value.
     taken = (outcome != "-");
-    if (taken && $sscanf(outcome, "%h", match) != 1) begin
-      vector_error($sformatf("unreadable result '%s'", outcome));
+    if (taken) begin
+      slash = outcome.len();
+      for (int i = outcome.len() - 1; i >= 0; i--) begin
+        if (outcome[i] == "/") begin
+          slash = i;
+        end
+      end
+      if ($sscanf(outcome.substr(0, slash - 1), "%h", match) != 1) begin
+        vector_error($sformatf("unreadable result '%s'", outcome));
+      end
+      other = match;
+      if (slash < outcome.len() && $sscanf(outcome.substr(slash + 1, outcome.len() - 1), "%h", other) != 1) begin
+        vector_error($sformatf("unreadable result '%s'", outcome));
+      end
     end
     packets++;
     at = cursor;
@@ -420,10 +493,13 @@ module cep_group_tb;
       end
       result_due[at + RESULT_LATENCY] = 1'b1;
       result_match[at + RESULT_LATENCY] = match[3:0];
+      result_other[at + RESULT_LATENCY] = other[3:0];
       result_packet[at + RESULT_LATENCY] = packets;
       taken_first.push_back(first);
       taken_last.push_back(at);
     end
+    packet_first.push_back(first);
+    packet_last.push_back(at);
     anchor = first;
     cursor = at + 1;
   endtask
@@ -444,6 +520,8 @@ module cep_group_tb;
       running[t] = 1'b0;
       step_allowed[t] = 1'b0;
       step_due[t] = 1'b0;
+      root_allowed[t] = 1'b0;
+      copy_allowed[t] = 1'b0;
     end
   endtask
 
@@ -540,6 +618,41 @@ module cep_group_tb;
     end
   endtask
 
+  // Where the root gate and the rule copy gates may pass an edge. The root
+  // may run wherever the clock may, and also after a packet whose result a
+  // reset drops, because its beats still load the wake count. A rule write
+  // adds its reload edge to both. The copies may also load after every
+  // reset, whose release marks them stale.
+  task automatic find_gate_windows();
+    int reload_end;
+    for (int t = 0; t < MAX_CYCLES; t++) begin
+      root_allowed[t] = running[t];
+    end
+    foreach (packet_first[p]) begin
+      for (int t = packet_first[p]; t <= packet_last[p] + PACKET_RUN && t < MAX_CYCLES; t++) begin
+        root_allowed[t] = 1'b1;
+      end
+    end
+    foreach (reset_cycles[i]) begin
+      for (int t = reset_cycles[i]; t <= reset_cycles[i] + reset_lengths[i] + RESET_RUN && t < MAX_CYCLES; t++) begin
+        copy_allowed[t] = 1'b1;
+      end
+    end
+    foreach (rule_write_cycles[i]) begin
+      reload_end = rule_write_cycles[i] + ACCESS_RUN + RELOAD_RUN;
+      foreach (packet_first[p]) begin
+        if (packet_first[p] <= rule_write_cycles[i] + ACCESS_RUN + RELOAD_RUN && packet_last[p] >= rule_write_cycles[i]
+            && packet_last[p] + LAST_RELOAD > reload_end) begin
+          reload_end = packet_last[p] + LAST_RELOAD;
+        end
+      end
+      for (int t = rule_write_cycles[i]; t <= reload_end && t < MAX_CYCLES; t++) begin
+        root_allowed[t] = 1'b1;
+        copy_allowed[t] = 1'b1;
+      end
+    end
+  endtask
+
   // The step registers load once for each accepted packet, also for one
   // whose result a reset then drops, and in every cycle of a core reset.
   task automatic find_step_loads();
@@ -597,21 +710,26 @@ module cep_group_tb;
 
   task automatic check(input int t);
     logic [3:0] expected_match;
+    logic [3:0] other_match;
+    string      expected_text;
 
     // results
     expected_match = result_due[t] ? result_match[t] : 4'd0;
+    other_match = result_due[t] ? result_other[t] : 4'd0;
+    expected_text = (other_match == expected_match) ? $sformatf("%h", expected_match)
+                                                    : $sformatf("%h or %h", expected_match, other_match);
     if (grp_valid !== result_due[t]) begin
       if (result_due[t]) begin
         note_error($sformatf("grp_valid low where packet %0d's result is due", result_packet[t]));
       end else begin
         note_error("grp_valid high with no result due");
       end
-    end else if (grp_match !== expected_match) begin
-      note_error($sformatf("grp_match %h, expected %h (%s)", grp_match, expected_match,
+    end else if (grp_match !== expected_match && grp_match !== other_match) begin
+      note_error($sformatf("grp_match %h, expected %s (%s)", grp_match, expected_text,
                            result_due[t] ? $sformatf("packet %0d", result_packet[t]) : "no result due"));
     end else if (result_due[t]) begin
       results_checked++;
-      if (expected_match != 4'd0) begin
+      if (grp_match != 4'd0) begin
         matches_checked++;
       end
     end
@@ -657,6 +775,37 @@ module cep_group_tb;
       step_loads_checked += cep_gate_watch::step_loads;
       cep_gate_watch::step_loads = 0;
     end
+
+    // The partition's clock must stop once every access, wake, packet, reset
+    // and clear has run its course. A copy gate stuck open also holds the
+    // root gate open, while every result stays right.
+    if (cep_gate_watch::root_gates == 1) begin
+      if (root_allowed[t]) begin
+        root_allowed_last = t;
+      end else begin
+        root_stopped_cycles++;
+        if (cep_gate_watch::root_pulses != 0) begin
+          note_error($sformatf("partition clock still running %0d cycles after its last activity (u_root_gate open)",
+                               t - root_allowed_last));
+        end
+      end
+      cep_gate_watch::root_pulses = 0;
+    end
+
+    // the copies reload only after a rule write or a reset
+    if (cep_gate_watch::class_copy_gates == 1 && cep_gate_watch::match_copy_gates == 1) begin
+      if (!copy_allowed[t]) begin
+        if (cep_gate_watch::class_copy_pulses != 0) begin
+          note_error("classifier copies reloaded with no rule write or reset before (u_class_copy_gate open)");
+        end
+        if (cep_gate_watch::match_copy_pulses != 0) begin
+          note_error("matcher copies reloaded with no rule write or reset before (u_match_copy_gate open)");
+        end
+      end
+      copy_loads_checked += cep_gate_watch::class_copy_pulses + cep_gate_watch::match_copy_pulses;
+      cep_gate_watch::class_copy_pulses = 0;
+      cep_gate_watch::match_copy_pulses = 0;
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -683,6 +832,7 @@ module cep_group_tb;
     read_vectors();
     find_running();
     find_step_loads();
+    find_gate_windows();
     watchdog_limit = last_cycle + TAIL_CYCLES + 100;
     $display("[%s] %0d packets over %0d cycles, clk period %.3f ns", test_name, packets, last_cycle, period_ns);
 
@@ -710,6 +860,17 @@ module cep_group_tb;
                            cep_gate_watch::gates));
     end else begin
       $display("[%s] %0d step loads checked at u_step_gate", test_name, step_loads_checked);
+    end
+    if (cep_gate_watch::gates != 0) begin
+      if (cep_gate_watch::root_gates != 1 || cep_gate_watch::class_copy_gates != 1
+          || cep_gate_watch::match_copy_gates != 1) begin
+        note_error($sformatf("%0d, %0d and %0d clock gate cells are u_root_gate, u_class_copy_gate and %s",
+                             cep_gate_watch::root_gates, cep_gate_watch::class_copy_gates,
+                             cep_gate_watch::match_copy_gates, "u_match_copy_gate, expected one each"));
+      end else begin
+        $display("[%s] partition clock stopped in %0d idle cycles at u_root_gate, %0d copy loads checked", test_name,
+                 root_stopped_cycles, copy_loads_checked);
+      end
     end
 
     if (errors == 0) begin

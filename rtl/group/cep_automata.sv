@@ -25,6 +25,7 @@ module cep_automata #(
   logic         step_valid;
   logic         advance_clk;
   logic [31:0]  advance;
+  logic [31:0]  step_accept;
 
   // pick the event's successor rows, none without an event
   always_comb begin
@@ -75,7 +76,9 @@ module cep_automata #(
     end
   end
 
-  // register the advanced state for the write and the result
+  // Register the advanced state for the write and the result
+  // ACCEPT is taken in the advance cycle with START, so a write to the automaton register between the two cycles
+  // cannot give one packet two values of it.
   cep_clock_gate u_advance_gate (
     .clk        (clk),
     .enable     (step_valid | reset),
@@ -85,11 +88,12 @@ module cep_automata #(
 
   always_ff @(posedge advance_clk) begin
     next_state <= advance;
+    step_accept <= accept;
   end
 
   // find the automata that reach an accept state
   for (genvar a = 0; a < 4; a++) begin : g_match
-    assign match[a] = |(next_state[8*a +: 8] & accept[8*a +: 8]);
+    assign match[a] = |(next_state[8*a +: 8] & step_accept[8*a +: 8]);
   end
 
 endmodule

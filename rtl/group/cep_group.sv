@@ -30,6 +30,8 @@ module cep_group #(
   logic                         group_clk;
   logic                         core_reset;
   logic                         packet_beat;
+  logic                         packet_closed;
+  logic                         copy_stale;
   logic                         config_access;
   logic                         group_enabled;
   logic                         clear_running;
@@ -80,9 +82,11 @@ module cep_group #(
     .beat_first   (bc_first_q),
     .beat_last    (bc_last_q),
     .clear_done   (clear_done),
+    .copy_stale   (copy_stale),
     .group_clk    (group_clk),
     .core_reset   (core_reset),
     .packet_beat  (packet_beat),
+    .packet_closed(packet_closed),
     .config_access(config_access),
     .group_enabled(group_enabled),
     .clear_running(clear_running),
@@ -109,6 +113,7 @@ module cep_group #(
     .NUM_MATCHERS(NUM_MATCHERS)
   ) u_rule_regs (
     .clk          (group_clk),
+    .reset        (core_reset),
     .scan_en      (scan_en),
     .access       (config_access),
     .write        (cfg_write_q),
@@ -116,6 +121,8 @@ module cep_group #(
     .wdata        (cfg_wdata_q),
     .group_enabled(group_enabled),
     .clearing     (clearing),
+    .packet_closed(packet_closed),
+    .copy_stale   (copy_stale),
     .rdata        (read_data),
     .class_low    (class_low),
     .class_high   (class_high),

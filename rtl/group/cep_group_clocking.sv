@@ -11,9 +11,11 @@ module cep_group_clocking (
   input  logic beat_first,
   input  logic beat_last,
   input  logic clear_done,
+  input  logic copy_stale,
   output logic group_clk,
   output logic core_reset,
   output logic packet_beat,
+  output logic packet_closed,
   output logic config_access,
   output logic group_enabled,
   output logic clear_running,
@@ -80,6 +82,9 @@ module cep_group_clocking (
   assign first_accept = enable_capture & enable_previous & !clearing;
   assign packet_beat = beat_seen & (beat_first ? first_accept : packet_open);
 
+  // mark a cycle after which no packet is open
+  assign packet_closed = packet_beat ? beat_last : !packet_open;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       packet_open <= 1'b0;
@@ -142,7 +147,8 @@ module cep_group_clocking (
                      | packet_open
                      | access_pending
                      | config_access
-                     | clearing;
+                     | clearing
+                     | copy_stale;
 
   cep_clock_gate u_root_gate (
     .clk        (clk),

@@ -40,14 +40,16 @@ FULL_CLASS = 0xFF00
 # The interface leaves free which packet in flight a rule write reaches. The
 # partition's pipeline fixes it, and the bench holds it: a write reaches a
 # packet when its cfg_valid comes no later than this many cycles after the
-# beat that the register acts on (the packet's last beat in these tests).
+# beat that the register acts on. The class and matcher registers act at the
+# packet's first beat, because their copies are reloaded only between
+# packets. The automaton registers act at its last beat.
 REACH = {
-    "class": -2,
-    "mask": -1,
-    "match": -1,
-    "start": 2,
-    "accept": 3,
-    "successor": 1,
+    "class": ("first", -3),
+    "mask": ("first", -2),
+    "match": ("first", -2),
+    "start": ("last", 2),
+    "accept": ("last", 2),
+    "successor": ("last", 1),
 }
 
 
@@ -206,12 +208,13 @@ class Vectors:
             raise ValueError(command)
         self.lines.append("A %d %s" % (offset, text))
 
-    def packet(self, beats, flow, fresh, result=None, changes=()):
+    def packet(self, beats, flow, fresh, result=None, changes=(), other=None):
         """Send one packet; beats is a list of (gap, lo, hi, data bytes).
 
         The payload is read from the lanes lo to hi of each beat, as the
         partition reads it, and only those lanes are written out: the bench
-        fills the others with bytes of its own. result overrides the model. changes holds enable
+        fills the others with bytes of its own. result overrides the model,
+        and other is a second result that the bench also takes. changes holds enable
         changes ("E", offset, level) and resets ("X", offset, cycles), placed
         from the packet's first beat.
         """
@@ -249,6 +252,8 @@ class Vectors:
             self.results += 1
             self.matches += int(result != 0)
             text = "%x" % result
+            if other is not None and other != result:
+                text += "/%x" % other
         else:
             text = "-"
         for kind, offset, value in changes:
@@ -845,11 +850,13 @@ def run_timing():
 def reach_trials(vectors, kind, offset, old, new, payload, hit):
     """Write a register at the last cycle that reaches a packet and at the first that does not."""
     rng = vectors.random
-    reach = REACH[kind]
+    beat, reach = REACH[kind]
     for late in (False, True):
         vectors.write(offset, old)
         vectors.settle()
-        vectors.idle(rng.randrange(3))
+
+        # The old value must still reach the packet when the trial writes ahead of its first beat.
+        vectors.idle(rng.randrange(3) + max(0, -reach))
         flow = rng.randrange(2048)
         beats = layout(rng, payload, 48 + rng.randrange(16 - len(payload) + 1), beats=4)
         seen = vectors.group
@@ -860,7 +867,8 @@ def reach_trials(vectors, kind, offset, old, new, payload, hit):
         if (match != 0) == late or match != (0 if late else hit):
             raise VectorError("%s: %s trial at 0x%03x does not separate old from new" % (vectors.name, kind, offset))
         vectors.packet(beats, flow, 1, result=match)
-        vectors.at(3 + reach + int(late), "W", offset, new)
+        anchor = 0 if beat == "first" else len(beats) - 1
+        vectors.at(anchor + reach + int(late), "W", offset, new)
         vectors.group.state[flow] = seen.state[flow]
     vectors.write(offset, old)
 
@@ -932,12 +940,153 @@ def run_resets():
     return vectors
 
 
+ALL_MATCHERS = 8
+IDENTITY_LOW = 0x08040201
+IDENTITY_HIGH = 0x80402010
+
+
+def either_result(vectors, payload, flow, offset, value):
+    """Return the results of a fresh packet under the rules before and after one write."""
+    before = copy.deepcopy(vectors.group)
+    after = copy.deepcopy(vectors.group)
+    after.write(offset, value)
+    return before.process(payload, flow, True), after.process(payload, flow, True)
+
+
+def random_write(rng):
+    """Return a random write to a class, matcher or automaton register."""
+    kind = rng.choice(("class", "mask", "match", "auto"))
+    if kind == "class":
+        low = rng.randrange(256)
+        high = min(255, low + rng.choice((0, 3, 10, 25, 60)))
+        return class_offset(rng.randrange(NUM_CLASSES)), low | high << 8
+    if kind == "mask":
+        value = 0
+        for lane in range(4):
+            value |= random_classes(rng) << 8 * lane
+        return mask_offset(rng.randrange(NUM_MATCHERS), rng.randrange(3)), value
+    if kind == "match":
+        length = rng.randrange(13)
+        position = rng.randrange(max(1, length))
+        gap = int(rng.random() < 0.5)
+        return match_offset(rng.randrange(NUM_MATCHERS)), length | position << 4 | gap << 8 | random_classes(rng) << 16
+    start = sparse(rng, 2) | 1 << rng.randrange(8)
+    accept = sparse(rng, 3) | 1 << rng.randrange(8)
+    return auto_offset(rng.randrange(NUM_AUTOMATA)), start | accept << 8
+
+
+def run_rule_writes():
+    vectors = Vectors("rule_writes", "rule writes while a packet streams, each register seen old or new", 306)
+    rng = vectors.random
+
+    # Class 0 is 'A' and class 1 is 'B', and matcher 0 looks for a class 0 byte
+    # followed by a class 1 byte. Matchers up to the register map's eight are
+    # turned off, so that a build with more matchers runs the same vectors.
+    base = {}
+    for r in range(NUM_CLASSES):
+        base[class_offset(r)] = EMPTY_CLASS
+    base[class_offset(0)] = 0x4141
+    base[class_offset(1)] = 0x4242
+    for m in range(ALL_MATCHERS):
+        for word in range(3):
+            base[mask_offset(m, word)] = 0
+        base[match_offset(m)] = 0
+    base[mask_offset(0, 0)] = 0x0201
+    base[match_offset(0)] = 2
+    for a in range(NUM_AUTOMATA):
+        base[auto_offset(a)] = 0
+        for e in range(ALL_MATCHERS):
+            base[succ_offset(a, e, False)] = IDENTITY_LOW
+            base[succ_offset(a, e, True)] = IDENTITY_HIGH
+    base[auto_offset(0)] = 0xFF01
+    vectors.start(base)
+
+    # "AC" early and "AB" late: the old CLASS[1] hits on the late pair and
+    # 'C' on the early one, and a packet that mixes the two values misses both
+    payload = [0x78] * 120
+    payload[2:4] = [0x41, 0x43]
+    payload[110:112] = [0x41, 0x42]
+
+    # CLASS[1] rewritten at each cycle of a ten-beat packet
+    flow = 0
+    for delay in range(16):
+        vectors.settle()
+        vectors.mark("class_write_at_first%+d" % delay)
+        vectors.write(class_offset(1), 0x4242)
+        vectors.idle(4)
+        flow += 1
+        old, new = either_result(vectors, payload, flow, class_offset(1), 0x4343)
+        if old != 1 or new != 1:
+            raise VectorError("%s: CLASS[1] case gives %x and %x" % (vectors.name, old, new))
+        vectors.packet(layout(rng, payload, 34, beats=10), flow, 1, result=old)
+        vectors.at(delay, "W", class_offset(1), 0x4343)
+    vectors.write(class_offset(1), 0x4242)
+
+    # AUTO[0] rewritten from START alone to ACCEPT alone around the last beat,
+    # where only a mix of the two values completes the automaton
+    for delay in range(-4, 13):
+        vectors.settle()
+        vectors.mark("auto_write_at_last%+d" % delay)
+        vectors.write(auto_offset(0), 0x0001)
+        vectors.idle(4)
+        flow += 1
+        old, new = either_result(vectors, payload, flow, auto_offset(0), 0x0100)
+        if old != 0 or new != 0:
+            raise VectorError("%s: AUTO[0] case gives %x and %x" % (vectors.name, old, new))
+        beats = layout(rng, payload, 34, beats=10)
+        vectors.packet(beats, flow, 1, result=old)
+        vectors.at(len(beats) - 1 + delay, "W", auto_offset(0), 0x0100)
+
+    # Random rules and one random write per packet at a random cycle. The
+    # payload holds a pattern of the new rules early and one of the old rules
+    # late, so that a packet that takes the old value for its first bytes and
+    # the new one for its last may find neither.
+    vectors.settle()
+    vectors.enable(0)
+    registers = every_word(rng, random_rules(rng))
+    for m in range(NUM_MATCHERS, ALL_MATCHERS):
+        registers[match_offset(m)] = 0
+    vectors.start(registers)
+    table = traffic_tables(vectors.group)
+    changed = 0
+    for case in range(120):
+        flow = rng.randrange(2048)
+        for _ in range(30):
+            address, value = random_write(rng)
+            after = copy.deepcopy(vectors.group)
+            after.write(address, value)
+            payload = [rng.choice(table["common"]) for _ in range(rng.randrange(4, 40))]
+            for group in (after, vectors.group):
+                text, _ = instance(rng, group, rng.randrange(NUM_MATCHERS), rng.choice((0, 1, 4)),
+                                   class_table(group))
+                payload += (text or []) + [rng.choice(table["common"]) for _ in range(rng.randrange(4, 30))]
+            old, new = either_result(vectors, payload, flow, address, value)
+            if old != new:
+                changed += 1
+                break
+        offset = rng.randrange(34, 50)
+        gaps = [0 if rng.random() < 0.8 else rng.choice((1, 2, 5)) for _ in range(16)]
+        beats = layout(rng, payload, offset, beats=4, gaps=gaps)
+        span = len(beats) - 1 + sum(gaps[1:len(beats)])
+        delay = rng.randrange(-2, span + 9)
+        vectors.settle()
+        vectors.idle(rng.choice((2, 3, 6)))
+        vectors.mark("random_%d_%03x_at_first%+d" % (case, address, delay))
+        vectors.packet(beats, flow, 1, result=old, other=new)
+        vectors.at(delay, "W", address, value)
+    vectors.note("%d of 120 random writes change their packet's result" % changed)
+    vectors.settle()
+    vectors.idle(20)
+    return vectors
+
+
 RUNS = {
     "registers": run_registers,
     "matching": run_matching,
     "state": run_state,
     "timing": run_timing,
     "resets": run_resets,
+    "rule_writes": run_rule_writes,
 }
 
 
