@@ -32,6 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION = 54
+export DIE_SIDE = 110.97
 export MACRO_MASTER = fakeram7_256x32
 export MATCH_MODULE = cep_match_array
 export MIN_ROUTING_LAYER = M2
@@ -39,10 +40,12 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 # The matcher array holds two thirds of the cells, most of them small gates with dense pins, and its fence is
-# sized for a density of 0.5. At 0.62 it held 600 pins in some 5 x 5 um tiles, and detailed routing did not
-# converge there.
+# sized so that those gates fill it to 0.5. At 0.62 it held 600 pins in some 5 x 5 um tiles, and detailed routing
+# did not converge there. The rule copies in the fence are flops with few pins, and with them the fence is sized
+# for 0.56. Sized for 0.5 with the copies, it grew west, pushed the rule registers away from the configuration
+# pins, and global route overflowed 2,912 times beside the bank row.
 export PLACE_DENSITY = 0.62
-export MATCH_DENSITY = 0.5
+export MATCH_DENSITY = 0.56
 
 # Scan
 export SCAN_CHAINS = 8

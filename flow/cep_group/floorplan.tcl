@@ -63,7 +63,7 @@ puts [format "floorplan: cells %.1f um2 as scan flops, macros %.1f um2" $cell_ar
 # unflipped bank) face a shared channel. Every bank is also mirrored top to bottom, which brings its clock pin
 # from the north corner to the south one, next to the rows. The halo removes the rows in each channel and above
 # and below the row.
-set margin 1.08
+set margin 0.27
 set channel 5.4
 set halo_x [expr {$channel / 2}]
 set halo_y 2.16
@@ -114,10 +114,17 @@ proc tap_area {} {
   }
   return $area
 }
-set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set side [expr {ceil(sqrt(($cell_area + $macro_area) / $target) / $row_height) * $row_height}]
+# The side never passes the outline that the top's floorplan holds, less the pin margin.
+proc core_side {area} {
+  global row_height margin
+  set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set sized [expr {ceil(sqrt($area / $target) / $row_height) * $row_height}]
+  set outline [expr {floor(($::env(DIE_SIDE) - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+  return [expr {min($sized, $outline)}]
+}
+set side [core_side [expr {$cell_area + $macro_area}]]
 build_floor $side
-set side [expr {ceil(sqrt(($cell_area + $macro_area + [tap_area]) / $target) / $row_height) * $row_height}]
+set side [core_side [expr {$cell_area + $macro_area + [tap_area]}]]
 build_floor $side
 set utilization [expr {100.0 * ($cell_area + $macro_area + [tap_area]) / ($side * $side)}]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%% with scan flops" $side $side $utilization]
@@ -192,8 +199,12 @@ if {$match_prefix eq ""} {
 }
 set match_insts {}
 set match_area 0.0
+# The copies of the rules that the classifier and the matchers read join the array. Each copy bit feeds every lane,
+# so with the copies inside, one wire per rule bit crosses the region's edge and the fanout stays within it. Left
+# outside, they crowded the edge beside the bank row and global route overflowed there.
 foreach inst [$block getInsts] {
-  if {[string match "$match_prefix/*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "$match_prefix/*" $name] || [string match "*.packet_value*" $name]} {
     lappend match_insts $inst
     set match_area [expr {$match_area + [scan_area [$inst getMaster]] / double($dbu) / $dbu}]
   }
@@ -210,7 +221,7 @@ set group [odb::dbGroup_create $region match_array]
 foreach inst $match_insts {
   $group addInst $inst
 }
-puts [format "floorplan: %s (%d cells, %.1f um2) fenced in %.1f x %.1f um at the southeast corner" \
+puts [format "floorplan: %s and the rule copies (%d cells, %.1f um2) fenced in %.1f x %.1f um at the southeast corner" \
   $match_prefix [llength $match_insts] $match_area $region_width $region_height]
 
 check_macros

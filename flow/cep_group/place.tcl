@@ -45,7 +45,7 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 global_connect
 
 # Place globally
-# The rest of the logic is spread at 0.5, the density for which the matcher array's fence is sized. At 0.62 the
+# The rest of the logic is spread at 0.5, the density at which the matcher array's gates fill its fence. At 0.62 the
 # rest filled only the west half of its free area, and reached 85% of each 10 um tile once scan, the tree and hold
 # buffers were added.
 global_placement -timing_driven -routability_driven -density 0.5
