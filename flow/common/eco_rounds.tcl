@@ -54,8 +54,10 @@ proc eco_rounds {stage rounds args} {
     }
 
     # Repair slew, load, setup and hold
+    # Setup repair keeps every buffer. Removing one merges two nets inside incremental global routing, and on the
+    # partition with the rule copies the merged route then stopped the stage (GRT-0703).
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
     repair_hold $::env(ECO_HOLD_MARGIN)
     if {[llength $option(-dont_touch)]} {
       unset_dont_touch $option(-dont_touch)
