@@ -130,9 +130,10 @@ fixed pipeline.
      - 355 + 482 x ``NUM_MATCHERS`` flops
 
 ``NUM_MATCHERS`` is 5, set from the first synthesis (see Size). It moves the
-partition's size more than any other choice and does not affect throughput,
-and any count from 4 to 8 fits the floorplan. Where a figure below depends on it, the cost per
-matcher is given beside the total.
+partition's size more than any other choice and does not affect throughput.
+With the rule copies, 4 or 5 fit the floorplan near 54% (see Partition
+area). Where a figure below depends on it, the cost per matcher is given
+beside the total.
 
 Matches may cross a beat boundary. Each matcher carries 11 bits into the
 next beat: bit ``p`` says that positions 0 to ``p``, with the gap where the
@@ -399,6 +400,11 @@ Clocks and corners
      - 10 ns
      - 1
 
+In ``shift`` the constraints hold ``scan_en`` at 1 at the scan flops and at
+each partition's pin, not at the port, because the timer passes no clock
+through a gate whose test enable is a constant. The paths from the port to
+the gates' test enables are timed.
+
 Setup is met at SS, 0.63 V and 100 C, and hold at both SS and FF. The
 uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
 The SRAM macros have a typical timing view only, so they get a 10% derate
@@ -571,12 +577,17 @@ margin of 1.08 um (four rows) for the edge pins, so the partition is about
 104 x 104 um. Each further matcher adds about 340 um² of cells and 630 um² of
 core, or 3 um on the side. With 8 matchers the core grows to 107.9 um and
 the die to 110 um, which is the place that the top reserves for each
-partition, so the top's floorplan holds for any count from 4 to 8.
+partition. The rule copies, which came later, take most of that room.
 
-The flow sizes the core from the synthesized netlist at 54%. At 5 matchers
-it made a core of 108.81 x 108.81 um and a die of 110.97 um, at 53.9% after
-the floorplan and 53.3% once placed, so the top's floorplan holds the
-partition as planned.
+The flow sizes the core from the synthesized netlist at 54%, but never
+beyond the outline of 110.97 um that the top reserves (Yola-CEP requirements
+limit the partition to 12,400 um²), less a pin margin of one row (0.27 um).
+Without the rule copies the netlist gave a core of 108.81 um at 54% with a
+margin of four rows, which made that outline. The copies add 728 flops, and
+at 54% the die would be 113.67 um, 12,921 um², with the top's die over its
+100,000 um². The core is therefore 110.43 um, at 55.0% after the floorplan
+and 54.7% once placed. A count above 5 matchers no longer fits the outline
+near 54%, since each matcher adds its copies as well.
 
 The flops are counted at the size of their scan version, because the swap
 comes after placement. A core sized from the synthesized flops would end

@@ -447,3 +447,58 @@ names its record.
      - 0 (deck passed)
      - 17,110 cells, 65.9% utilization
      - release_1_1
+   * - cep_group-copies-1
+     - cep_group
+     - 1075854 with the outline cap of fb0a61c, copies outside the fence
+     - global route (stopped on overflow)
+     - -28.3 (placement)
+     - -148.7 (placement)
+     - -8.9 (FF, placement)
+     - 109
+     - 
+     - 27,720 synthesized cells, 54.7% utilization placed
+     - cep_group_rule_copies_layout
+   * - cep_group-copies-2
+     - cep_group
+     - as cep_group-copies-1, copies in the fence sized for 0.5
+     - global route (stopped on overflow)
+     - +9.7 (placement)
+     - 0
+     - -7.4 (FF, placement)
+     - 2,912
+     - 
+     - fence 69.5 x 64.3 um
+     - cep_group_rule_copies_layout
+   * - cep_group-copies-3
+     - cep_group
+     - as cep_group-copies-1, M4 and M5/M6 reserved at 0.2 and 0.1
+     - global route, before its repair; not taken
+     - -48.7 (routes)
+     - -300.0 (routes)
+     - -3.7 (FF, routes)
+     - 0
+     - 
+     - 
+     - cep_group_rule_copies_layout
+   * - cep_group-copies-4
+     - cep_group
+     - as cep_group-copies-1, copies in the fence sized for 0.56 (commit fb0a61c)
+     - global route with its repair
+     - +3.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 
+     - fence 63.4 x 62.9 um
+     - cep_group_rule_copies_layout
+   * - cep_group-copies-dev
+     - cep_group
+     - fb0a61c
+     - detailed route (0 violations); repair stage stopped in round 1 (GRT-0703)
+     - -28.3 (extracted, before repair)
+     - -64.4
+     - -13.7 (SS), -1.7 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - cep_group_rule_copies_layout

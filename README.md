@@ -17,13 +17,22 @@ empty build folder (run release-ffe71ba, run record "Release 1.1: clean make
 signoff of commit ffe71ba") ends `SIGNOFF PASS` at both levels under the
 release bars, with every committed view rebuilt, and every project check
 passes but the density map (review finding B2, pending after five
-attempts). Its figures equal release 1.0's (commit de9672b, run
-release-de9672b), which stays buildable from its commit.
+attempts). The block is therefore not signed off. Its figures equal release
+1.0's (commit de9672b, run release-de9672b), which stays buildable from its
+commit.
+
+The commits after release 1.1 mend two RTL defects and the shift-mode
+constraints (see Status). They change the partition, whose new layout is not
+yet finished (run record "Partition with the rule copies: floorplan,
+global route and a stop in the repair stage"), so no sign-off figure of them
+exists yet.
 
 ## Targets and results
 
 Every figure comes from run release-ffe71ba (commit ffe71ba, release 1.1)
-unless its row names another run; release 1.0's run gave the same.
+unless its row names another run; release 1.0's run gave the same. They are
+release 1.1's figures, not those of the later commits, whose RTL adds 728
+flops to each partition.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -69,16 +78,19 @@ table (`doc/design_review.rst`) and the chip integration guide
 `runs/runs.rst`.
 
 RTL freeze stands at commit e12b753. After freeze an RTL change needs a
-reason from a report, a review or a failing test, written in its commit; no
-RTL has changed since.
+reason from a report, a review or a failing test, written in its commit. Two
+have been made since, each from a failing test: commit 9e16b9a (the report
+queue's port enable) and commit 1075854 (the rule copies).
 
 Closed:
 - Specification, interface, review table (with R3 and R4 and their tests),
   reference model and generated vectors.
 - RTL of both levels. The top-level testbench (twelve runs) and the
-  partition's own testbench (`tb/cep_group_tb.sv`, five runs) pass under
+  partition's own testbench (`tb/cep_group_tb.sv`, six runs) pass under
   `signoff`, with coverage in CI and mutants above their bars.
-- Constraints of both levels in the `func` and `shift` modes.
+- Constraints of both levels in the `func` and `shift` modes. In `shift`
+  mode they hold `scan_en` at the scan flops and not at the port, so every
+  scan flop is clocked (`scripts/check_shift_clocks.py`).
 - Both levels' flows, from the sources to GDS: port buffers at the
   partition's pins with the pin nets kept out of repair, a buffer beside
   each partition's pins for every shared input at the top, chains restitched
@@ -114,8 +126,8 @@ In release 1.1, since release 1.0:
   SPEF at time 0, and the hand-off manifest refuses a dated file, so a
   second hand-off of the same layout matches the manifest byte for byte.
 - The flow's shift reports hold `scan_en` at its loads but the clock gates'
-  test enables, as flat timing does, from one procedure
-  (`flow/common/shift_mode.tcl`).
+  test enables, as flat timing does (since commit 3607b6e the constraints
+  do it themselves, with `constraints/scan_enable.tcl`).
 - The repair, size and split passes share one procedure that routes the
   changed nets and extracts the layout (`route_and_extract`), and the
   density map and its estimate share one tile module
@@ -128,7 +140,35 @@ In release 1.1, since release 1.0:
   for byte (run record "Clean make signoff of commit 651d537 with the
   release bars").
 
+Since release 1.1, not yet in a release:
+- A `rst_n` pulse that holds no `clk` edge no longer lets a report from
+  before the reset leave after it: the report queue's port enable takes the
+  delayed reset as well as the synchronizer (commit 9e16b9a). The top-level
+  bench's `resets` run checks the specification's case and 16 random pulses.
+- A rule write during a packet no longer gives it two values of one
+  register: the classifier and the matchers read copies reloaded between
+  packets, and ACCEPT is taken with START (commit 1075854). The partition's
+  bench has a run `rule_writes`, and watches the copy and root clock gates.
+- The `shift` constraints clock every scan flop (commit 3607b6e), checked in
+  CI on the placed partition and by `make checks` on both levels.
+- The partition keeps the outline that the top holds, 110.97 um, with a pin
+  margin of one row and the rule copies inside the matcher array's fence
+  (commit fb0a61c): 54.7% utilization once placed.
+
 Open:
+- The layout of the commits since release 1.1. The partition routes with no
+  violation (42.5 minutes on 8 threads). Its repair stage stopped in
+  `repair_timing` with GRT-0703, which commit 77a966d avoids by keeping every
+  buffer in setup repair, and then on a pin without an access point, whose
+  net is now listed in `flow/cep_group/access_nets.txt` (run record
+  "Partition with the rule copies: floorplan, global route and a stop in the
+  repair stage"). The stage is being run again. The top has not been built
+  on the new partition, neither level has a sign-off run, and the views in
+  `views/` are release 1.1's, which the current RTL no longer matches.
+  Release 1.2 waits for it.
+- The top-level bench cannot see the control mutant that leaves a partition's
+  copy flag set (it only changes power), so it survives the top's mutant run;
+  the partition's own bench kills it.
 - Review finding B2 (`signoff/pending`): the densest tile at full load
   (1.64 W/mm2) is the front end's, at the west packet pins, not beside the
   keep-out. Five attempts were made. The fifth (run record "Fifth density
@@ -168,6 +208,13 @@ Open:
 
 ## Using the repository
 
+The patches in `runs/` belong to their run records and apply to the commit
+that each names: `cep_group_sdc_after_second.patch` and
+`yola_cep_density_fifth_attempt.patch` to commit 651d537,
+`yola_cep_density_fourth_attempt.patch` to commit c10a08c and
+`yola_cep_density_third_attempt.patch` to commit 662ae7a. They are outside
+the build and CI.
+
 The test command, which CI runs, is:
 
     make ci
@@ -177,8 +224,8 @@ benches, runs `signoff` on the top-level bench (lock, design, bench,
 coverage and mutants) and on the partition's coverage, which also runs the
 partition's own bench, takes the partition through synthesis, floorplan,
 power grid, scan and placement, holds the placed partition to the floorplan
-and scan targets, runs the scan-shift, four-state reset and cell-share checks
-on it, and runs `signoff run --early` on both levels. `.ci/run` runs these
+and scan targets, runs the scan-shift, four-state reset, cell-share and
+shift-mode clock checks on it, and runs `signoff run --early` on both levels. `.ci/run` runs these
 steps side by side (`make -j4`). A clean run took about 6 minutes with 8
 sign-off jobs on 15 cores (commit c70e25d), and 9 minutes beside a release
 build (commit de9672b). Other targets:
