@@ -129,8 +129,18 @@ stage's known stop for such pins:
    Error: eco.tcl, 212 eco_round1: the router found no access point at ... on the nets net3479: list them with this round under -access_nets
 
 ``flow/cep_group/access_nets.txt`` now lists net3479 for round 1, beside
-net3682 from the layout before the copies, and the stage runs again from
-the same routed database.
+net3682 from the layout before the copies. Run again from the same routed
+database, round 1 routed its 1,250 nets clean (8,996 violations after the
+router's first pass, then 507, 243 and none):
+
+.. code-block:: text
+
+   eco_round1: 1250 nets routed again, 0 violations and 0 antenna nets left
+   timing: eco_round1 setup WNS 28.3 ps TNS 0.0 ps at slow, hold WNS 1.1 ps at fast, 7.6 ps at slow
+
+Round 2 (5 slew, 3 setup and 22 hold endpoints to repair) was running when
+this record was written; the rounds after it, the size, finish and view
+stages and everything later are not recorded here.
 
 What was not run
 ----------------

@@ -494,7 +494,7 @@ names its record.
    * - cep_group-copies-dev
      - cep_group
      - fb0a61c
-     - detailed route (0 violations); repair stage stopped in round 1 (GRT-0703)
+     - detailed route (0 violations); repair stage stopped in round 1 (GRT-0703, then DRT-1231 after commit 77a966d); round 1 then clean at +28.3 setup, +1.1 hold (FF)
      - -28.3 (extracted, before repair)
      - -64.4
      - -13.7 (SS), -1.7 (FF)

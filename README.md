@@ -162,7 +162,9 @@ Open:
   buffer in setup repair, and then on a pin without an access point, whose
   net is now listed in `flow/cep_group/access_nets.txt` (run record
   "Partition with the rule copies: floorplan, global route and a stop in the
-  repair stage"). The stage is being run again. The top has not been built
+  repair stage"). Run again, its first round routed clean with setup
+  +28.3 ps and hold +1.1 ps; the later rounds and stages have no record yet.
+  The top has not been built
   on the new partition, neither level has a sign-off run, and the views in
   `views/` are release 1.1's, which the current RTL no longer matches.
   Release 1.2 waits for it.
