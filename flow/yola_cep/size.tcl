@@ -27,6 +27,127 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_transition 320 [current_design]
 
+# Take delay buffers out ahead of port registers that lie late
+# The tree stage hangs the ungated flops on the tree behind a chain of delay buffers, levelled on the placement's
+# estimate (hang_sinks in flow/yola_cep/clocks.tcl). On the layout with the rule copies, the leaf of the reset
+# synchronizer's two registers and u_front/u_hash/lookup_valid came out 44 ps after the core clock's mean at SS on
+# the routed extraction, where the plan allows 30 ps, behind a chain of BUFx4. For each leaf whose port registers
+# lie more than the given offset late at SS, the chain's buffers nearest the leaf are taken out, the fewest that
+# bring the leaf's port registers within that offset of the mean at both corners by each buffer's delay on the
+# extraction, or else those that bring them nearest, since each one taken out launches the leaf's paths to other
+# leaves earlier and so spends their hold. The buffers are taken out by hand: the resizer's buffer removal merges
+# the two nets inside incremental global routing, which then stops on the merged route (GRT-0703), where the
+# leaf's input moved to the kept net routes cleanly. The changed nets are then routed and extracted as in a repair
+# round. Returns the SPEF that holds for the layout.
+proc trim_late_chains {label spef limit violations} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set means [dict create]
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set groups [dict create]
+  foreach pin [port_register_pins] {
+    if {[pin_clock $pin] ne "clk"} continue
+    if {[clock_arrival $pin slow] - [dict get $means slow] > $limit} {
+      dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  if {![dict size $groups]} {
+    puts "$label: no port register over $limit ps late"
+    return $spef
+  }
+  set removals {}
+  dict for {net_name pins} $groups {
+    set leaf [[net_driver_iterm [$block findNet $net_name]] getInst]
+    # The delay buffers ahead of the leaf, nearest first
+    set chain {}
+    set inst $leaf
+    while {1} {
+      set input [[$inst findITerm A] getNet]
+      set driver [net_driver_iterm $input]
+      if {$driver eq ""} break
+      set up [$driver getInst]
+      if {![string match "[$leaf getName]_delay_*" [$up getName]] || [llength [$input getITerms]] != 2} break
+      lappend chain $up
+      set inst $up
+    }
+    # Each corner's spread of the leaf's port registers, and each buffer's delay
+    set best 0
+    set best_offset inf
+    set delays [dict create slow 0.0 fast 0.0]
+    for {set count 0} {$count <= [llength $chain]} {incr count} {
+      if {$count} {
+        set buffer [lindex $chain [expr {$count - 1}]]
+        foreach corner {slow fast} {
+          dict set delays $corner [expr {[dict get $delays $corner] \
+            + [clock_arrival [timing_pin [$buffer findITerm Y]] $corner] \
+            - [clock_arrival [timing_pin [$buffer findITerm A]] $corner]}]
+        }
+      }
+      set offset 0.0
+      foreach corner {slow fast} {
+        foreach pin $pins {
+          set offset [expr {max($offset, abs([clock_arrival $pin $corner] - [dict get $means $corner] \
+            - [dict get $delays $corner]))}]
+        }
+      }
+      if {$offset < $best_offset} {
+        set best $count
+        set best_offset $offset
+      }
+      if {$offset <= $limit} break
+    }
+    puts [format "%s: %d port registers on %s late by up to %.1f ps at SS behind %d delay buffers; %d taken out\
+      for an estimated %.1f ps from the mean" $label [llength $pins] $net_name [tcl::mathfunc::max {*}[lmap pin $pins {
+        expr {[clock_arrival $pin slow] - [dict get $means slow]}}]] [llength $chain] $best $best_offset]
+    if {$best} {
+      lappend removals [list [$leaf getName] [lmap inst [lrange $chain 0 [expr {$best - 1}]] {$inst getName}]]
+    }
+  }
+  if {![llength $removals]} {
+    return $spef
+  }
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  set count 0
+  foreach removal $removals {
+    lassign $removal leaf_name names
+    set input [[$block findInst $leaf_name] findITerm A]
+    set kept [[[$block findInst [lindex $names end]] findITerm A] getNet]
+    $input disconnect
+    foreach name $names {
+      set buffer [$block findInst $name]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+      odb::dbNet_destroy $output
+      odb::dbInst_destroy $buffer
+      incr count
+    }
+    $input connect $kept
+    puts "$label: $leaf_name now driven from [$kept getName], [join $names {, }] taken out"
+  }
+  set removals $count
+  lassign [eco_changes $snapshot] changed dirty
+  puts "$label: $removals delay buffers taken out, [llength $dirty] nets routed again"
+  set spef [route_and_extract $label $dirty $violations]
+  sta::worst_slack_cmd max
+  dict for {net_name pins} $groups {
+    foreach pin $pins {
+      puts [format "%s: %s now %+.1f ps at SS and %+.1f ps at FF from the mean" $label [get_full_name $pin] \
+        [expr {[clock_arrival $pin slow] - [mean_clock_arrival clk slow]}] \
+        [expr {[clock_arrival $pin fast] - [mean_clock_arrival clk fast]}]]
+    }
+  }
+  return $spef
+}
+
+set spef [trim_late_chains size_trim $build_dir/reports/eco_final.spef 25.0 error]
+
 # Split the long nets over the slew limit, then upsize the drivers of the nets still over it, on the extraction of
 # the last repair round
 # The top's third repair round stopped in repair_timing (RSZ-0074: a net that the round's slew repair had changed
@@ -39,9 +160,9 @@ set_max_transition 320 [current_design]
 # second round found no pin over 304 ps. Setup is then sized on the same extraction, in the functional mode read
 # above.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/reports/eco_final.spef
+  read_spef -corner $corner $spef
 }
-set spef [split_on_extraction size $build_dir/reports/eco_final.spef -limit 320 -slew_margin 5 -violations error]
+set spef [split_on_extraction size $spef -limit 320 -slew_margin 5 -violations error]
 set spef [size_on_extraction size $spef -repair {slew setup} -margin 5 -violations error]
 report_stage_timing size
 check_placement -verbose
