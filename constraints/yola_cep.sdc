@@ -97,6 +97,15 @@ set_input_delay -max [expr {0.30 * $pclk_period}] {*}$at_pclk [get_ports {scan_i
 set_input_delay -min 0 {*}$at_pclk [get_ports {scan_in[38]}]
 set_output_delay -max [expr {0.30 * $pclk_period}] {*}$at_pclk [get_ports {scan_out[38]}]
 set_output_delay -min 0 {*}$at_pclk [get_ports {scan_out[38]}]
+# In shift mode scan_en also reaches the APB side's three clock gates, which pclk clocks at the same 10 ns. Those
+# paths are timed from pclk with the same 30% of its period, and scan_en launched on one clock is not held to the
+# other clock's gates, since the 1 ns bound between the clocks below is the APB handshake's.
+if {$mode eq "shift"} {
+  set_input_delay -max [expr {0.30 * $pclk_period}] {*}$at_pclk -add_delay [get_ports scan_en]
+  set_input_delay -min 0 {*}$at_pclk -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # Asynchronous resets
 # Each reset is asserted without a clock and released through its domain's reset synchronizer, so only the wire to

@@ -190,6 +190,10 @@ is timed with a ``BUFx4_ASAP7_75t_R`` as its driver and every output with
      - ``clk``
      - 300 ps
      - 3.0 ns
+   * - ``scan_en`` to the three ``pclk`` clock gates
+     - ``pclk``
+     - held at 0
+     - 3.0 ns
    * - ``scan_in[38]``, ``scan_out[38]``
      - ``pclk``
      - 3.0 ns
@@ -512,7 +516,11 @@ each clock gate's test enable is timed like any input. OpenSTA passes no
 clock edge through a clock gate whose test enable is a constant, so a
 constant on the port would leave every register behind a gate unclocked. The
 handed-off ``NAME_shift.sdc`` lists those pins, so if you time the block in
-mode ``shift`` with it, keep ``scan_en`` itself free.
+mode ``shift`` with it, keep ``scan_en`` itself free. ``scan_en`` reaches the
+APB side's three clock gates as well: the constraints time those paths from
+``pclk`` with the same 3.0 ns, and hold neither clock's launch of
+``scan_en`` to the other clock's gates, since the 1 ns bound between the
+clocks is the APB handshake's.
 The timing views give ``scan_en`` its single-cycle setup at 1 GHz, so at the
 chip you hold it constant in ``func`` and time it at the shift period, as
 the handed-off constraints do.

@@ -403,7 +403,8 @@ Clocks and corners
 In ``shift`` the constraints hold ``scan_en`` at 1 at the scan flops and at
 each partition's pin, not at the port, because the timer passes no clock
 through a gate whose test enable is a constant. The paths from the port to
-the gates' test enables are timed.
+the gates' test enables are timed, those to the APB side's gates from
+``pclk``.
 
 Setup is met at SS, 0.63 V and 100 C, and hold at both SS and FF. The
 uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation.
