@@ -98,13 +98,14 @@ set_input_delay -min 0 {*}$at_pclk [get_ports {scan_in[38]}]
 set_output_delay -max [expr {0.30 * $pclk_period}] {*}$at_pclk [get_ports {scan_out[38]}]
 set_output_delay -min 0 {*}$at_pclk [get_ports {scan_out[38]}]
 # In shift mode scan_en also reaches the APB side's three clock gates, which pclk clocks at the same 10 ns. Those
-# paths are timed from pclk with the same 30% of its period, and scan_en launched on one clock is not held to the
-# other clock's gates, since the 1 ns bound between the clocks below is the APB handshake's.
+# paths are timed from pclk with the same 30% of its period. scan_en launched on one clock into the other clock's
+# gates is bounded by one shift period, not by the 1 ns bound of the APB handshake below: it changes only between
+# shifts.
 if {$mode eq "shift"} {
   set_input_delay -max [expr {0.30 * $pclk_period}] {*}$at_pclk -add_delay [get_ports scan_en]
   set_input_delay -min 0 {*}$at_pclk -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Asynchronous resets

@@ -518,9 +518,9 @@ constant on the port would leave every register behind a gate unclocked. The
 handed-off ``NAME_shift.sdc`` lists those pins, so if you time the block in
 mode ``shift`` with it, keep ``scan_en`` itself free. ``scan_en`` reaches the
 APB side's three clock gates as well: the constraints time those paths from
-``pclk`` with the same 3.0 ns, and hold neither clock's launch of
-``scan_en`` to the other clock's gates, since the 1 ns bound between the
-clocks is the APB handshake's.
+``pclk`` with the same 3.0 ns, and bound ``scan_en`` launched on one clock
+into the other clock's gates by one shift period, 10 ns, in place of the
+1 ns bound between the clocks, which is the APB handshake's.
 The timing views give ``scan_en`` its single-cycle setup at 1 GHz, so at the
 chip you hold it constant in ``func`` and time it at the shift period, as
 the handed-off constraints do.
