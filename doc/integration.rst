@@ -11,16 +11,24 @@ partition routes on M1 to M6. You place the top as a macro, connect its pins
 and supply, and time it by its Liberty views. The partition's views are
 handed off as well, for analysis across the hierarchy.
 
-This guide describes release 1.1, commit ffe71ba. Its figures come from the
-clean ``make signoff RELEASE=1`` of that commit (run release-ffe71ba, run
-record "Release 1.1: clean make signoff of commit ffe71ba"), which gave
-every figure of release 1.0 (run release-de9672b) again, unless a row
-names another run. In that run both levels end ``SIGNOFF PASS`` under the
-release bars. The one project check that fails, the density map, and the
-other open items are listed at the end under Open items and in
-``signoff/pending``. The behaviour at the pins is specified in the Yola-CEP
-interface, and the derivation of budgets and floorplan in the Yola-CEP
-specification.
+This guide describes release 1.1, commit ffe71ba, where a row or section
+does not say otherwise. Its figures come from the clean ``make signoff
+RELEASE=1`` of that commit (run release-ffe71ba, run record "Release 1.1:
+clean make signoff of commit ffe71ba"), which gave every figure of release
+1.0 (run release-de9672b) again, unless a row names another run. In that run
+both levels end ``SIGNOFF PASS`` under the release bars. The one project
+check that fails, the density map, and the other open items are listed at
+the end under Open items and in ``signoff/pending``. The behaviour at the
+pins is specified in the Yola-CEP interface, and the derivation of budgets
+and floorplan in the Yola-CEP specification.
+
+The commits after release 1.1 lay both levels out again (README, section
+Status), and the views in ``views/`` are already those of the new layout,
+signed off in development runs cep_group-copies-signoff and
+yola_cep-copies-signoff. For them, the sections Port timing and Scan below
+give the new constraints and chains; each partition holds 3,541 scan flops;
+and the clock, flat-timing, power and IR figures of this guide are release
+1.1's until release 1.2 is made.
 
 Clocks
 ------
@@ -473,7 +481,8 @@ The block has 39 scan chains. The flops are swapped to ``SDFH`` cells after
 placement and stitched by location, ``clk`` and ``pclk`` flops on separate
 chains, so no chain needs a lockup latch. The reset synchronizers are not
 scanned. The lengths are those that the scan-shift check (``make
-checks-top-scan``) traced and shifted on the release run's netlists:
+checks-top-scan``) traced and shifted on the netlists of development run
+yola_cep-copies-signoff:
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +495,8 @@ checks-top-scan``) traced and shifted on the release run's netlists:
    * - 0 to 31
      - ``clk``
      - south edge, below each partition column
-     - chain ``8g + c`` is chain ``c`` of ``u_group<g>``, 351 or 352 flops
-       each, 2,813 in a partition
+     - chain ``8g + c`` is chain ``c`` of ``u_group<g>``, 442 or 443 flops
+       each, 3,541 in a partition
    * - 32 to 37
      - ``clk``
      - south edge, below the west region
@@ -497,12 +506,12 @@ checks-top-scan``) traced and shifted on the release run's netlists:
      - south edge, west of the keep-out
      - the top's ``pclk`` flops, 85
 
-The block has 13,916 scan flops in all, and every chain shifted its pattern
+The block has 16,828 scan flops in all, and every chain shifted its pattern
 through in exactly its length. Each flop takes the previous flop's ``QN`` on
 its ``SI``, so a chain passes its pattern inverted or not according to its
-length and the inverters between its stages. Chains 0, 2 and 5 of each
-partition (block chains 0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26 and 29), chain
-32 and chain 38 invert. Every clock gate takes ``scan_en`` on its test
+length and the inverters between its stages. Chains 1, 3, 4, 6 and 7 of each
+partition (block chains 1, 3, 4, 6, 7, 9, 11, 12, 14, 15, 17, 19, 20, 22, 23,
+25, 27, 28, 30 and 31), chain 32 and chain 38 invert. Every clock gate takes ``scan_en`` on its test
 enable.
 
 In mode ``shift``, ``scan_en`` is 1, both clocks run at 10 ns and every clock

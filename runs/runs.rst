@@ -535,3 +535,36 @@ names its record.
      - 0 (deck passed)
      - 4,011 cell area
      - cep_group_rule_copies_layout
+   * - yola_cep-copies-dev
+     - yola_cep
+     - 50cc52e
+     - top on run cep_group-copies-signoff's views: tree, routes and two repair rounds; the flow's own mode times ``scan_en`` into the APB read-data flops' scan enables, which neither sign-off mode has
+     - -613.8 (flow mode)
+     - -48,757 (flow mode)
+     - +3.3 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - yola_cep_rule_copies_layout
+   * - yola_cep-copies-size
+     - yola_cep
+     - 6bcce3b
+     - size stage: one delay buffer out ahead of the late port registers (44.8 to 20.4 ps), two repeaters; first sign-off failed shift setup (-3.1633 ns into the ``pclk`` gates), second the crossing bound (commits 1a214d1, 33b7c7f)
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - yola_cep_rule_copies_layout
+   * - yola_cep-copies-signoff
+     - yola_cep
+     - 3e2f1f3, views committed
+     - flat-timing stage (three BUFx3 to BUFx6f), finish and views; ``signoff run --record``: ``SIGNOFF PASS``; project checks pass but the density map
+     - +11.8 (sign-off), +10.6 (flat)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (deck passed)
+     - 2,558 cell area
+     - yola_cep_rule_copies_layout

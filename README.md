@@ -10,7 +10,7 @@ packet that completes a pattern gives a 64-bit report on a second stream.
 Rules load over APB. The block is built in ASAP7 for a 1.0 GHz core clock,
 with 42 SRAMs.
 
-![routed top level](doc/images/yola_cep_routed.png)
+![routed top level, run yola_cep-copies-signoff](doc/images/yola_cep_routed_rule_copies.png)
 
 **Release 1.1 is commit ffe71ba.** Its clean `make signoff RELEASE=1` from an
 empty build folder (run release-ffe71ba, run record "Release 1.1: clean make
@@ -22,50 +22,51 @@ attempts). The block is therefore not signed off. Its figures equal release
 commit.
 
 The commits after release 1.1 mend two RTL defects and the shift-mode
-constraints (see Status). The partition is laid out again on them and its
-sign-off passes in a development run (run cep_group-copies-signoff, commit
-bc3df9e with its views committed: `SIGNOFF PASS`, setup +33.9 ps, hold
-+5.4 ps, and every partition check passes; run record "Partition with the
-rule copies: floorplan, global route, repair rounds and the size stage").
-The top has not yet been built and signed off on it, and no release has
-been made of these commits, so the table below still holds release 1.1's
-figures.
+constraints (see Status), and both levels are laid out again on them. In the
+development build of commit 3e2f1f3, each level's `signoff run` ends
+`SIGNOFF PASS` with the views of both levels committed (runs
+cep_group-copies-signoff and yola_cep-copies-signoff; run records "Partition
+with the rule copies: floorplan, global route, repair rounds and the size
+stage" and "Top on the partition with the rule copies: repair rounds, the
+size stage and sign-off"), and every project check passes but the density
+map, so the block is still not signed off. Release 1.2, a clean
+`make signoff RELEASE=1` of these commits (about 4 h 40 min, since the top's
+repair rounds now take most of it), has not been run yet.
 
 ## Targets and results
 
-Every figure comes from run release-ffe71ba (commit ffe71ba, release 1.1)
-unless its row names another run; release 1.0's run gave the same. They are
-release 1.1's figures, not those of the later commits, whose RTL adds 728
-flops to each partition.
+Every figure comes from the development runs cep_group-copies-signoff and
+yola_cep-copies-signoff (commit 3e2f1f3, with the views in `views/`) unless
+its row names another run. Release 1.1's figures are in its run record.
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, new flows | at most 4.0 cycles per packet | 4.00 | sign-off bench run workload |
 | throughput, one flow | at most 4.0 cycles per packet | 4.00 | sign-off bench run same_flow |
 | report latency, queue empty | at most 20 cycles | 17 | sign-off bench run latency |
-| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 26,141 synthesized, 26,709 after repair (taps left out) | |
-| top cells of its own | about 16,000, at most 32,000 | 12,031 synthesized, 17,110 after repair (taps and fill left out) | |
+| partition cells (`NUM_MATCHERS` 5) | about 25,000, at most 50,000 | 27,720 synthesized, 28,068 after repair (taps left out) | |
+| top cells of its own | about 16,000, at most 32,000 | 12,031 synthesized, 17,125 after repair (taps and fill left out) | |
 | die area | partition at most 12,400 um2, top at most 100,000 um2 | 12,314 um2, 99,665 um2 | |
-| setup at SS, routed | met | partition +9.0 ps, top +5.7 ps, flat +5.7 ps | |
-| hold at SS and FF, routed | met | partition +6.1 ps, top +3.0 ps, flat +3.0 ps, all at FF in both modes | |
-| hold cells | as few as the margins allow | partition 707, top 586 | `scripts/report_hold_cells.tcl` on the release run's databases |
+| setup at SS, routed | met | partition +33.9 ps, top +11.8 ps, flat +10.6 ps | |
+| hold at SS and FF, routed | met | partition +5.4 ps, top +4.0 ps, flat +4.0 ps, all at FF in both modes | |
+| hold cells | as few as the margins allow | partition 602, top 560 | `scripts/report_hold_cells.tcl` on the development runs' databases |
 | signal slew at SS | at most 0.32 ns | met at both levels | |
-| clock slew at TT | at most 60 ps | partition 48.1 ps, top 31.4 ps | |
-| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 16.3 ps, top 13.4 ps (project check); port skew 30.7 and 35.3 ps (sign-off) | |
-| partition utilization | 54% | 55.2% after repair, cell area 3,685 um2 | |
-| SLVT share | at most 32% of cells | partition 22.1%, top 17.0%, whole block 21.4% | |
+| clock slew at TT | at most 60 ps | partition 45.3 ps, top 28.9 ps | |
+| port registers from the mean clock arrival | within 30 ps (plan), 50 ps (sign-off) | partition 23.2 ps, top 13.7 ps (project check); port skew 23.2 and 19.7 ps (sign-off) | |
+| partition utilization | 54% | 54.7% placed (floorplan check in CI), 56.3% after repair, cell area 4,011 um2 | |
+| SLVT share | at most 32% of cells | partition 21.1%, top 17.0%, whole block 20.6% | |
 | channels between partitions | at most 12 um | 10 um | `flow/yola_cep/floorplan.tcl` |
-| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after the size stage (342,032 shapes checked) | |
-| flops behind clock gates | at least 90% | partition 99.4%, top 99.3%, whole block 99.4% | |
+| keep-out, 40 x 40 um southeast | no cell, nothing below M8 | empty after the flat-timing stage (342,627 shapes checked) | |
+| flops behind clock gates | at least 90% | partition 99.5%, top 99.3%, whole block 99.5% | |
 | SRAM enables | none idle; one bank per partition and one flow-table half per cycle | met in the workload and eighth runs | |
-| static IR drop at peak | partition 0.5%, top 1.9%, 3% at 1.25 times peak | partition 0.16%, top 1.47%, sum at 1.25 times peak 2.05% (`VSS`) | |
-| power at full load, TT | the reference of the next two rows | 33.68 mW (cells 20.61 mW, SRAMs 13.07 mW) | |
-| idle power | at most 15% of full load | 9.03% (1.86 of 20.61 mW of cells) | |
-| one packet every 8 cycles, two groups off | at most 45% of full load | 44.14% (9.10 of 20.61 mW of cells) | |
+| static IR drop | partition 0.5%, top 1.9%, 3% at 1.25 times peak | partition 0.149%, top VDD 0.95% and VSS 1.39%, on sign-off's power averaged over the whole workload run, not at peak (see Open) | |
+| power at full load, TT | the reference of the next two rows | 33.88 mW (cells 20.81 mW, SRAMs 13.07 mW) | |
+| idle power | at most 15% of full load | 9.00% (1.87 of 20.81 mW of cells) | |
+| one packet every 8 cycles, two groups off | at most 45% of full load | 44.18% (9.20 of 20.81 mW of cells) | |
 | density map | densest tile beside the keep-out | fails: 1.64 W/mm2 at the front end's west pins | pending, five attempts (run record "Fifth density attempt: classifier fenced at the corner with a channel, judged at global route") |
-| scan | every chain shifts | 39 chains, 13,916 flops, at most 430 a chain | |
-| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.0% | |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 16 of 20 with the top's bench, top 30 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 with its own bench | own bench: commit e4a83b0 (run record "Mutants on the top-level bench") |
+| scan | every chain shifts | 39 chains, 16,828 flops, at most 443 a chain | |
+| coverage | 90% of lines and branches | partition 100% and 100%, top 99.7% and 99.1% | |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20 (90% and 75% with its own bench alone, which binds at a release), top 30 of 30 and 17 of 20 (control survivors 97, 99 and 105, see Open) | |
 
 The partition and top figures are `signoff`'s, the flat, power, clock-tree,
 cell-share, SRAM, scan and density figures the project's checks'
@@ -164,20 +165,42 @@ Since release 1.1, not yet in a release:
   (commit bc3df9e), whose two faults met on the partition are mended; its
   sizing pass is left out there (run record "Partition with the rule copies:
   floorplan, global route, repair rounds and the size stage").
+- The top's size stage takes delay buffers out ahead of port registers that
+  the clock tree left late (commit 6bcce3b): the reset synchronizer's leaf
+  went from 44.8 to 20.4 ps after the mean at SS.
+- In `shift` mode the constraints time `scan_en` into the APB side's three
+  clock gates from `pclk`, and bound `scan_en` launched on one clock into
+  the other clock's gates by one shift period (commits 1a214d1 and 33b7c7f);
+  sign-off had failed those paths by 3.16 ns against the APB handshake's
+  1 ns bound.
+- A flat-timing stage between the top's size and finish stages gives the
+  drivers listed in `flow/yola_cep/flat_sizes.txt` a larger master (commit
+  3e2f1f3): flat timing had failed two broadcast paths into `u_group3` by up
+  to 1.6 ps at SS where the top's own timing read +37.4 ps (run record "Top
+  on the partition with the rule copies: repair rounds, the size stage and
+  sign-off").
 
 Open:
-- The top on the new partition, and release 1.2. The partition's views in
-  `views/cep_group` are those of run cep_group-copies-signoff, while the
-  top's views in `views/yola_cep` are still release 1.1's. The top's flow
-  on the new partition, its sign-off, the project's top-level checks and the
-  IR run on the full-load window follow, and then a clean
-  `make signoff RELEASE=1`. The top's flow times `scan_en` into the APB
-  read-data flops' SE pins against the 1 ns bound of the clock crossings
-  (-728.9 ps at global route in the development run), a path that neither
-  sign-off mode has.
-- The top-level bench cannot see the control mutant that leaves a partition's
-  copy flag set (it only changes power), so it survives the top's mutant run;
-  the partition's own bench kills it.
+- Release 1.2: the clean `make signoff RELEASE=1` of these commits has not
+  been run. The development build took the shift-mode constraints of
+  commits 1a214d1 and 33b7c7f without rebuilding its layout, since no layout
+  stage reads that mode (the flow reads its own mode, the size and view
+  stages `func`); its hand-off SDC files, sign-off and checks were run again
+  on them. The release run builds every stage from the commit.
+- The flow's own timing mode leaves `scan_en` free and times its paths into
+  the APB read-data flops' scan enables against the 1 ns bound between the
+  clocks (-613.8 ps after the top's repair rounds), as in earlier builds;
+  neither sign-off mode has those paths. It is left as it is, since the
+  flow's mode steers the layout.
+- The IR figures are sign-off's, on its power averaged over the whole
+  workload run (reset, configuration and drain included) with the SRAMs'
+  Liberty power added to the figures in the sign-off configuration, not the
+  full-load condition of the Yola-CEP requirements.
+- Three control mutants survive the top's mutant run (run
+  yola_cep-copies-signoff): 97 leaves a partition's copy flag set, which only
+  changes power and which the partition's own bench kills; 99 and 105 are
+  the delay line's entry-2 gate and the DROPPED_FRAMES gate during reset,
+  which change no port (run record "Mutants on the top-level bench").
 - Review finding B2 (`signoff/pending`): the densest tile at full load
   (1.64 W/mm2) is the front end's, at the west packet pins, not beside the
   keep-out. Five attempts were made. The fifth (run record "Fifth density
