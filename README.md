@@ -70,9 +70,9 @@ its row names another run. Release 1.1's figures are in its run record.
 
 The partition and top figures are `signoff`'s, the flat, power, clock-tree,
 cell-share, SRAM, scan and density figures the project's checks'
-(`make checks`), all on the release run's databases. The integration guide
-(`doc/integration.rst`) gives the clock, power, IR and port-budget figures
-in full.
+(`make checks`), all on the development runs' databases. The integration
+guide (`doc/integration.rst`) gives the clock, power, IR and port-budget
+figures in full, still those of release 1.1 but for its scan chains.
 
 ## Status
 
@@ -105,8 +105,8 @@ Closed:
   for long routed nets (`flow/common/eco_split.tcl`) and a last sizing
   stage on the extraction that only resizes cells and swaps threshold
   voltages (`flow/common/eco_size.tcl`). The partition's final netlist holds
-  707 hold cells and the top's 586, against 5,218 and 5,024 in the first
-  builds.
+  602 hold cells and the top's 560 (runs cep_group-copies-signoff and
+  yola_cep-copies-signoff), against 5,218 and 5,024 in the first builds.
 - Flat timing across the hierarchy passes in both modes. It counts the top's
   port budgets from the top's own registers, leaves the SRAMs out of them,
   compares each partition pin's load and slew with its view, and in `shift`
