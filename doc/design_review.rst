@@ -203,8 +203,9 @@ what you run to see that the fault stays fixed.
        reset and the other gate enables come from further flops, so they
        change on a clock edge. The ready outputs are ANDed with both the
        asynchronous and the delayed reset.
-     - bench run resets, partition unit bench (tests/unit/group), four-state
-       reset check
+     - bench run resets, partition bench run resets (its section
+       reset_in_access: resets within a held write, every word read back),
+       partition unit bench (tests/unit/group), four-state reset check
    * - R3
      - ``pkt_tvalid`` falls for 40 cycles before a frame's third beat, which
        completes the key. Beats passed on at the cadence at which they

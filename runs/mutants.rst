@@ -96,10 +96,14 @@ configuration bus outside its two cycles, carry random bytes.
      - each rule register written in the last cycle that still reaches a packet and in the first
        that does not
    * - resets
-     - core resets at seven points in and behind a packet, after a read and during a clear,
-       with the rules used again without a reload
+     - core resets at seven points in and behind a packet, after a read, during a clear, and
+       while a write is held at the pins, with every word read back after each of the last
+       six and the rules used again without a reload
+   * - rule_writes
+     - rule writes at every cycle of a packet and random writes against random rules, each
+       packet's result taken with the old or the new value
    * - all
-     - 9,407 packets in 138,822 cycles, about 3 s together
+     - 9,580 packets in 151,067 cycles, about 1.5 s together
 
 The interface leaves free which packet in flight sees a rule write (section Where requests
 meet). The partition's pipeline fixes it, and the timing run holds that boundary. A write reaches
@@ -210,3 +214,38 @@ opening reset ends.
 The message is ``step registers loaded with no packet end or reset before (u_step_gate open)``.
 ``signoff run signoff/cep_group.toml --only lock,design,coverage`` passes on the same commit, with
 191 of 191 lines and 52 of 52 branches covered.
+
+A reset while a write is held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One fault of a single line passed every run before: ``cep_group_clocking.sv`` line 70, the
+reset of ``config_access`` taken out, so that the register holds its value through a core
+reset. It shows at the partition's pins only when ``rst_n`` falls in the cycle after a
+``cfg_valid``: the access is then still open when the reset takes hold, and stays open to
+the reset's end. In every cycle of the reset the rule registers take the bench's junk on
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` as writes, and in the first cycle after it a
+junk read loads ``cfg_rdata``. No run let a reset fall inside an access: the vectors placed
+each reset after the access's two cycles or from a packet's first beat.
+
+The ``resets`` run now ends with a section ``reset_in_access``. Six writes each rewrite the
+value that their register holds, since a write cut by a reset may or may not take effect
+(Yola-CEP interface, section Where requests meet), and ``rst_n`` falls in the cycle of the
+write's ``cfg_valid`` (one reset of 4 cycles), in the next cycle (resets of 3, 4, 6 and 8
+cycles) or in the one after (4 cycles). Every word of the window is read back after each
+reset, and the group is then enabled again and takes 20 packets. The generator's ``at``
+places the reset from the last packet's first beat, as the bench's ``A`` command reads it.
+
+``signoff run signoff/cep_group.toml --only lock,design,coverage`` with the new vectors and
+the RTL of commit b825a9c passes, with 100% of lines and branches by the design's own bench.
+The same command on a copy with the fault put into line 70 fails the ``resets`` run in the
+second of the six cases, where the reset falls in the cycle after ``cfg_valid``:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 60 s
+           error run: run test=resets of cep_group_tb does not pass: BENCH FAIL, after: ERROR at
+           cycle 27894: cfg_rdata 00051002 after a reset, before any read
+
+In that command the partition bench's other five runs and the twelve runs of the top-level
+bench pass with the fault: none of them lets a reset fall in the cycle after an access starts
+at the partition.

@@ -194,7 +194,7 @@ class Vectors:
         self.cursor += cycles
 
     def at(self, offset, command, *fields):
-        """Place an access at a cycle counted from the last packet's first beat."""
+        """Place an access or a reset at a cycle counted from the last packet's first beat."""
         cycle = self.anchor + offset
         if command == "W":
             address, value = fields
@@ -204,6 +204,12 @@ class Vectors:
         elif command == "R":
             (address,) = fields
             text = "R %03x %08x" % (address, self.read_value(cycle, address))
+        elif command == "X":
+            (cycles,) = fields
+            self.place_enable(cycle, 0)
+            self.apply_reset(cycle, cycles)
+            self.cursor = max(self.cursor, cycle + cycles)
+            text = "X %d" % cycles
         else:
             raise ValueError(command)
         self.lines.append("A %d %s" % (offset, text))
@@ -934,6 +940,28 @@ def run_resets():
     vectors.read(GROUP_STATUS)
     vectors.idle(2 * ACCEPT_MARGIN)
     for _ in range(40):
+        random_packet(vectors, flows, table, plant=0.7)
+
+    # A reset that falls while a write is held at the pins, in the cycle of
+    # its cfg_valid, the next one or the one after. A write cut by a reset may
+    # or may not take effect, so each rewrites the value that its register
+    # holds. Outside an access the bench drives junk on cfg_write, cfg_addr and
+    # cfg_wdata, which an access held open through the reset would write, so
+    # every word is read back after each reset.
+    vectors.mark("reset_in_access")
+    for delay, cycles in ((0, 4), (1, 3), (1, 4), (1, 6), (1, 8), (2, 4)):
+        vectors.settle()
+        vectors.idle(5)
+        offset = rng.choice(nonzero)
+        start = vectors.cursor - vectors.anchor
+        vectors.at(start, "W", offset, vectors.group.read(offset, False))
+        vectors.at(start + delay, "X", cycles)
+        vectors.idle(10)
+        for word in range(WORDS):
+            vectors.read(word_offset(word))
+    vectors.enable(1)
+    vectors.wait_clear()
+    for _ in range(20):
         random_packet(vectors, flows, table, plant=0.7)
     vectors.settle()
     vectors.idle(20)

@@ -154,6 +154,10 @@ Since release 1.1, not yet in a release:
   register: the classifier and the matchers read copies reloaded between
   packets, and ACCEPT is taken with START (commit 1075854). The partition's
   bench has a run `rule_writes`, and watches the copy and root clock gates.
+- The partition bench's `resets` run lets `rst_n` fall within a held rule
+  write and reads every word back after it, which catches a `config_access`
+  register that keeps its value through a reset (run record "Mutants on the
+  top-level bench", section "A reset while a write is held"). No RTL changed.
 - The `shift` constraints clock every scan flop (commit 3607b6e), checked in
   CI on the placed partition and by `make checks` on both levels.
 - The partition keeps the outline that the top holds, 110.97 um, with a pin
