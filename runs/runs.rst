@@ -568,3 +568,14 @@ names its record.
      - 0 (deck passed)
      - 2,558 cell area
      - yola_cep_rule_copies_layout
+   * - release-a7d3e2b
+     - both
+     - a7d3e2b
+     - clean ``make signoff RELEASE=1`` from an empty build folder, 3 h 5 min: partition ``SIGNOFF PASS`` (release bars, every view rebuilt), top ``SIGNOFF FAIL`` (rebuilt: the top's Liberty and SDC views differ from those of yola_cep-copies-signoff); project checks: flat timing fails (``u_group2`` +34.0 ps from the top's facing registers), density map fails; not a release
+     - partition +33.9, top +14.8 (sign-off), +14.8 (flat)
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 (deck passed)
+     - 16,845 cells at the top, 65.9% utilization
+     - clean_signoff_a7d3e2b

@@ -29,9 +29,18 @@ cep_group-copies-signoff and yola_cep-copies-signoff; run records "Partition
 with the rule copies: floorplan, global route, repair rounds and the size
 stage" and "Top on the partition with the rule copies: repair rounds, the
 size stage and sign-off"), and every project check passes but the density
-map, so the block is still not signed off. Release 1.2, a clean
-`make signoff RELEASE=1` of these commits (about 4 h 40 min, since the top's
-repair rounds now take most of it), has not been run yet.
+map, so the block is still not signed off.
+
+The clean `make signoff RELEASE=1` of commit a7d3e2b, meant as release 1.2
+(run release-a7d3e2b, run record "Clean make signoff of commit a7d3e2b with
+the release bars", 3 h 5 min), is not a release. The partition ends
+`SIGNOFF PASS` with every view rebuilt. The top ends `SIGNOFF FAIL` on the
+rebuilt check alone: a clean build gives another top layout than the
+development run whose views are committed, so its Liberty and SDC views
+differ. On that layout the project's flat-timing check finds `u_group2`'s
+port registers 34.0 ps after the top's facing registers (plan: 30 ps), and
+the density map fails as before. Release 1.1 therefore stays the current
+release.
 
 ## Targets and results
 
@@ -185,12 +194,16 @@ Since release 1.1, not yet in a release:
   sign-off").
 
 Open:
-- Release 1.2: the clean `make signoff RELEASE=1` of these commits has not
-  been run. The development build took the shift-mode constraints of
-  commits 1a214d1 and 33b7c7f without rebuilding its layout, since no layout
-  stage reads that mode (the flow reads its own mode, the size and view
-  stages `func`); its hand-off SDC files, sign-off and checks were run again
-  on them. The release run builds every stage from the commit.
+- Release 1.2: the clean run of commit a7d3e2b (run release-a7d3e2b) fails
+  the top's rebuilt check, because the committed top views come from the
+  development run yola_cep-copies-signoff, which a clean build does not
+  reproduce, and on the clean build's layout the flat-timing check misses
+  by 4.0 ps: `u_group2`'s port registers are +34.0 ps from the top's facing
+  registers at SS, against 30 ps in the plan (sign-off's port skew, 44.2 ps,
+  is within its 50 ps). `flow/yola_cep/flat_sizes.txt` names its drivers by
+  instance names of the development layout, which the clean layout does not
+  share. None of this was changed after the run; the figures of that run
+  are in its record.
 - The flow's own timing mode leaves `scan_en` free and times its paths into
   the APB read-data flops' scan enables against the 1 ns bound between the
   clocks (-613.8 ps after the top's repair rounds), as in earlier builds;
